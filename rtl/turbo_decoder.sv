@@ -89,12 +89,12 @@ module turbo_decoder (
   logic [143:0] alpha_store;
   logic         alpha_store_valid;
   logic         acquire_read;
-  logic [1:0]   acquire_slot;
+  logic [3:0]   acquire_select;
   logic         acquire_init;
   logic         acquire_terminated;
   logic         acquire_last;
   logic         backward_read;
-  logic [1:0]   backward_slot;
+  logic [3:0]   backward_select;
   logic         backward_init;
   logic         backward_terminated;
   logic         backward_step;
@@ -105,8 +105,7 @@ module turbo_decoder (
   logic         short_window;
   logic         recompute_first;
   logic         recompute_second;
-  logic         recompute_top;
-  logic [1:0]   recompute_slot;
+  logic [11:0]  recompute_tap;
   logic [143:0] alpha_load;
 
   logic         out_valid;
@@ -191,12 +190,12 @@ module turbo_decoder (
     .alpha_store           (alpha_store),
     .alpha_store_valid     (alpha_store_valid),
     .acquire_read          (acquire_read),
-    .acquire_slot          (acquire_slot),
+    .acquire_select        (acquire_select),
     .acquire_init          (acquire_init),
     .acquire_terminated    (acquire_terminated),
     .acquire_last          (acquire_last),
     .backward_read         (backward_read),
-    .backward_slot         (backward_slot),
+    .backward_select       (backward_select),
     .backward_init         (backward_init),
     .backward_terminated   (backward_terminated),
     .backward_step         (backward_step),
@@ -207,8 +206,7 @@ module turbo_decoder (
     .short_window          (short_window),
     .recompute_first       (recompute_first),
     .recompute_second      (recompute_second),
-    .recompute_top         (recompute_top),
-    .recompute_slot        (recompute_slot),
+    .recompute_tap         (recompute_tap),
     .alpha_load            (alpha_load),
     .pass_start            (pass_start),
     .write_request         (write_request),
@@ -249,12 +247,12 @@ module turbo_decoder (
     .alpha_store           (alpha_store),
     .alpha_store_valid     (alpha_store_valid),
     .acquire_read          (acquire_read),
-    .acquire_slot          (acquire_slot),
+    .acquire_select        (acquire_select),
     .acquire_init          (acquire_init),
     .acquire_terminated    (acquire_terminated),
     .acquire_last          (acquire_last),
     .backward_read         (backward_read),
-    .backward_slot         (backward_slot),
+    .backward_select       (backward_select),
     .backward_init         (backward_init),
     .backward_terminated   (backward_terminated),
     .backward_step         (backward_step),
@@ -265,8 +263,7 @@ module turbo_decoder (
     .short_window          (short_window),
     .recompute_first       (recompute_first),
     .recompute_second      (recompute_second),
-    .recompute_top         (recompute_top),
-    .recompute_slot        (recompute_slot),
+    .recompute_tap         (recompute_tap),
     .alpha_load            (alpha_load),
     .out_valid             (out_valid),
     .out_entry             (out_entry),

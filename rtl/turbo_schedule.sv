@@ -68,12 +68,12 @@ module turbo_schedule (
   input  logic [143:0] alpha_store,
   input  logic         alpha_store_valid,
   output logic         acquire_read,
-  output logic [1:0]   acquire_slot,
+  output logic [3:0]   acquire_select,
   output logic         acquire_init,
   output logic         acquire_terminated,
   output logic         acquire_last,
   output logic         backward_read,
-  output logic [1:0]   backward_slot,
+  output logic [3:0]   backward_select,
   output logic         backward_init,
   output logic         backward_terminated,
   output logic         backward_step,
@@ -84,8 +84,7 @@ module turbo_schedule (
   output logic         short_window,
   output logic         recompute_first,
   output logic         recompute_second,
-  output logic         recompute_top,
-  output logic [1:0]   recompute_slot,
+  output logic [11:0]  recompute_tap,
   output logic [143:0] alpha_load,
 
   // packer
@@ -492,6 +491,7 @@ module turbo_schedule (
       acquire_next <= '0;
       acquire_index <= '0;
       acquire_length <= 5'd18;
+      acquire_select <= 4'b0010;
     end else if (pass_start) begin
       acquire_active <= 1'b0;
       acquire_next <= '0;
@@ -499,6 +499,7 @@ module turbo_schedule (
     end else if (acquire_go) begin
       acquire_active <= 1'b1;
       acquire_window <= acquire_next;
+      acquire_select <= 4'b0001 << 2'(acquire_next + 6'd1);
       acquire_next <= acquire_next + 6'd1;
       acquire_index <= '0;
       acquire_length <= window_length(acquire_target);
@@ -512,7 +513,6 @@ module turbo_schedule (
   end
 
   assign acquire_read = acquire_active;
-  assign acquire_slot = 2'(acquire_window + 6'd1);
   assign acquire_init = acquire_active && acquire_index == 5'd0;
   assign acquire_terminated = acquire_window == 6'd48;
   assign acquire_last = acquire_index == acquire_length - 5'd1;
@@ -577,22 +577,33 @@ module turbo_schedule (
 
   // taps decided a cycle ahead: the first tap selects across the whole recompute unit, so it
   // leaves a register of its own instead of sharing alpha_phase with the check requests
-  logic tap_ahead;
-  logic tap_second;
+  logic       tap_ahead;
+  logic       tap_second;
+  logic       recompute_top;
+  logic [1:0] recompute_slot;
 
   assign tap_ahead = alpha_active && alpha_phase == 2'd1 && !pass_start;
 
+  // The tap select is one-hot over slot and position (13, 15 and 16 of each slot). The
+  // first tap of a group reads one place lower because the slot has not turned yet.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recompute_first <= 1'b0;
       recompute_top <= 1'b0;
       recompute_slot <= '0;
+      recompute_tap <= '0;
       tap_second <= 1'b0;
     end else begin
       recompute_first <= tap_ahead;
       if (tap_ahead) begin
         recompute_top <= alpha_group == 3'd0;
         recompute_slot <= alpha_window[1:0];
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        recompute_tap[3 * slot] <= tap_ahead && alpha_window[1:0] == 2'(slot) && alpha_group != 3'd0;
+        recompute_tap[3 * slot + 1] <= (tap_ahead && alpha_window[1:0] == 2'(slot) && alpha_group == 3'd0)
+                                       || (recompute_first && recompute_slot == 2'(slot) && !recompute_top);
+        recompute_tap[3 * slot + 2] <= recompute_first && recompute_slot == 2'(slot) && recompute_top;
       end
       tap_second <= recompute_first;
     end
@@ -626,6 +637,7 @@ module turbo_schedule (
       backward_next <= '0;
       backward_index <= '0;
       backward_length <= 5'd18;
+      backward_select <= 4'b0001;
     end else if (pass_start) begin
       backward_active <= 1'b0;
       backward_next <= '0;
@@ -633,6 +645,7 @@ module turbo_schedule (
     end else if (backward_begin) begin
       backward_active <= 1'b1;
       backward_window <= begin_window[3];
+      backward_select <= 4'b0001 << begin_window[3][1:0];
       backward_next <= begin_window[3] + 6'd1;
       backward_index <= '0;
       backward_length <= window_length(begin_window[3]);
@@ -658,7 +671,6 @@ module turbo_schedule (
   end
 
   assign backward_read = backward_active;
-  assign backward_slot = backward_window[1:0];
   assign backward_init = backward_active && backward_index == 5'd0;
   assign backward_terminated = backward_window == 6'd49;
   assign backward_step = backward_index != backward_length - 5'd1;

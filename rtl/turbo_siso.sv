@@ -16,14 +16,14 @@ module turbo_siso (
 
   // acquisition
   input  logic              acquire_read,
-  input  logic [1:0]        acquire_slot,
+  input  logic [3:0]        acquire_select,
   input  logic              acquire_init,
   input  logic              acquire_terminated,
   input  logic              acquire_last,
 
   // backward recursion
   input  logic              backward_read,
-  input  logic [1:0]        backward_slot,
+  input  logic [3:0]        backward_select,
   input  logic              backward_init,
   input  logic              backward_terminated,
   input  logic              backward_step,
@@ -36,8 +36,7 @@ module turbo_siso (
   // forward metric recompute
   input  logic              recompute_first,
   input  logic              recompute_second,
-  input  logic              recompute_top,
-  input  logic [1:0]        recompute_slot,
+  input  logic [11:0]       recompute_tap,
   input  logic [143:0]      alpha_load,
 
   // extrinsic output
@@ -84,9 +83,7 @@ module turbo_siso (
   // window buffer
   logic [28:0] acquire_tail;
   logic [28:0] backward_tail;
-  logic [28:0] position13;
-  logic [28:0] position15;
-  logic [28:0] position16;
+  logic [28:0] tap;
 
   turbo_window_buffer #(
     .WIDTH (29)
@@ -97,16 +94,14 @@ module turbo_siso (
     .write_position (step_position),
     .write_data     (step_data),
     .a_rotate       (acquire_read),
-    .a_slot         (acquire_slot),
+    .a_select       (acquire_select),
     .b_rotate       (backward_read),
-    .b_slot         (backward_slot),
+    .b_select       (backward_select),
     .short_window   (short_window),
-    .tap_slot       (recompute_slot),
+    .tap_select     (recompute_tap),
     .a_tail         (acquire_tail),
     .b_tail         (backward_tail),
-    .b_position13   (position13),
-    .b_position15   (position15),
-    .b_position16   (position16)
+    .tap            (tap)
   );
 
   // branch metrics, one unit per recursion
@@ -124,14 +119,7 @@ module turbo_siso (
   assign acquire_in = unpack(stored_t'(acquire_tail), interleaved);
   assign backward_in = unpack(stored_t'(backward_tail), interleaved);
 
-  // the slot has not turned yet for the first group of a window
-  always_comb begin
-    if (recompute_first) begin
-      recompute_in = unpack(stored_t'(recompute_top ? position15 : position13), interleaved);
-    end else begin
-      recompute_in = unpack(stored_t'(recompute_top ? position16 : position15), interleaved);
-    end
-  end
+  assign recompute_in = unpack(stored_t'(tap), interleaved);
 
   turbo_branch u_forward_branch (
     .systematic0 (forward_in.systematic0),

@@ -7,16 +7,14 @@ module turbo_window_buffer #(
   input  logic [4:0]       write_position,
   input  logic [WIDTH-1:0] write_data,
   input  logic             a_rotate,
-  input  logic [1:0]       a_slot,
+  input  logic [3:0]       a_select,
   input  logic             b_rotate,
-  input  logic [1:0]       b_slot,
+  input  logic [3:0]       b_select,
   input  logic             short_window,
-  input  logic [1:0]       tap_slot,
+  input  logic [11:0]      tap_select,
   output logic [WIDTH-1:0] a_tail,
   output logic [WIDTH-1:0] b_tail,
-  output logic [WIDTH-1:0] b_position13,
-  output logic [WIDTH-1:0] b_position15,
-  output logic [WIDTH-1:0] b_position16
+  output logic [WIDTH-1:0] tap
 );
 
   // Window-local step r sits at position r + 18 - length. A read takes
@@ -26,7 +24,7 @@ module turbo_window_buffer #(
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 4; slot++) begin
       logic rotate;
-      rotate = (a_rotate && a_slot == 2'(slot)) || (b_rotate && b_slot == 2'(slot));
+      rotate = (a_rotate && a_select[slot]) || (b_rotate && b_select[slot]);
       for (int position = 0; position < 18; position++) begin
         if (rotate) begin
           if (position == 0) begin
@@ -44,10 +42,19 @@ module turbo_window_buffer #(
     end
   end
 
-  assign a_tail = entry[a_slot][17];
-  assign b_tail = entry[b_slot][17];
-  assign b_position13 = entry[tap_slot][13];
-  assign b_position15 = entry[tap_slot][15];
-  assign b_position16 = entry[tap_slot][16];
+  // The selects arrive one-hot from registers, so each read is a flat AND-OR
+  // rather than a decoder ahead of a multiplexer.
+  always_comb begin
+    a_tail = '0;
+    b_tail = '0;
+    tap = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      a_tail = a_tail | (entry[slot][17] & {WIDTH{a_select[slot]}});
+      b_tail = b_tail | (entry[slot][17] & {WIDTH{b_select[slot]}});
+      tap = tap | (entry[slot][13] & {WIDTH{tap_select[3 * slot]}})
+                | (entry[slot][15] & {WIDTH{tap_select[3 * slot + 1]}})
+                | (entry[slot][16] & {WIDTH{tap_select[3 * slot + 2]}});
+    end
+  end
 
 endmodule

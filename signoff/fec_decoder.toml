@@ -2,10 +2,14 @@ include = "signoff/fec_decoder.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's work folder, as make's BUILD
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/fec_decoder/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/fec_decoder/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/fec_decoder/base/6_final.gds"
+synth = "$build/results/ihp-sg13g2/fec_decoder/base/1_2_yosys.v"
+odb = "$build/results/ihp-sg13g2/fec_decoder/base/6_final.odb"
+gds = "$build/results/ihp-sg13g2/fec_decoder/base/6_final.gds"
 
 # one SDC serves both modes; sign-off sets SIGNOFF_MODE
 [[mode]]
