@@ -320,8 +320,8 @@ Instance                     Edge     Orientation   Place
 ``u_check0``                 North    R0            West corner, pins south
 ``u_check2``                 North    R0            20 um east of ``u_check0``, pins south
 ``u_check1``                 East     R270          North corner, pins west
-``u_input0``                 West     MX            Below mid height, pins north
-``u_input1``                 West     R0            Above mid height, pins south, 60 um above
+``u_input0``                 West     R0            Above mid height, pins south
+``u_input1``                 West     MX            Below mid height, pins north, 90 um below
                                                     ``u_input0``
 ============================ ======== ============= ===============================================
 
@@ -336,8 +336,10 @@ The north gap is the width less 1,319.9 um of macros and 40 um of halos, and the
 the height less 903.26 um of macros and 20 um of halos. Both grow with the core and are
 smallest at the fit limit, where the north gap gives about 2.2 um per pin.
 
-The input banks face each other across a 60 um channel that holds the input registers and the
-input side of ``memory_mux``. The symbol pins lie on the west edge below them. The LDPC lanes
+The input banks face each other across a 90 um channel that holds the input registers and the
+input side of ``memory_mux``. Every data, mask and BIST pin of both banks lies along this
+channel, and their nets leave it at its east end. A 60 um channel overflowed there in global
+routing (route1), so the channel was widened before RTL freeze. The symbol pins lie on the west edge below them. The LDPC lanes
 are bit-sliced along the pin edge of the posterior banks, with the rotators at the centre of the
 south row. The turbo SISO lies in the north centre below ``u_check2`` and the north gap, and
 its three recursion units are placed as compact clusters. Each memory multiplexer sits at the

@@ -1,3 +1,8 @@
+# delay chains of the latency balancer, cut back to the mean arrival
+source [file join [file dirname [info script]] delay_chains.tcl]
+trim_delay_chains
+detailed_placement
+
 # Port budgets follow the mean arrival of the built tree, so the constraints are read
 # again before timing repair.
 set ::clock_tree_built 1

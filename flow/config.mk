@@ -47,7 +47,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/power_grid.tcl
 export TARGET_UTILIZATION = 0.56
 export CORE_ASPECT = 1.3
 export MACRO_HALO = 10
-export INPUT_CHANNEL = 60
+export INPUT_CHANNEL = 90
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -55,7 +55,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placement.tcl
 export PLACE_REPAIR ?= 1
 export SCAN_CHAINS = 8
@@ -64,7 +64,7 @@ export TNS_END_PERCENT = 100
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 150
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl

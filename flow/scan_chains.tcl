@@ -151,6 +151,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
       odb::dbInst_destroy [$pin getInst]
     }
     odb::dbNet_destroy $constant
+  } elseif {[$constant getName] eq "scan_out\[$index\]"} {
+    # A constant that keeps other loads would still carry the port's name, and the written
+    # netlist would then tie the port to it.
+    $constant rename "scan_constant_$index"
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
   [$buffer findITerm A] connect $previous

@@ -6,7 +6,7 @@ set outline_record [expr {[info exists ::env(OUTLINE_RECORD)] ? $::env(OUTLINE_R
 set target_utilization 0.56
 set target_aspect 1.3
 set target_chains 8
-set target_channel 60.0
+set target_channel 90.0
 set minimum_halo 10.0
 
 set failures 0
