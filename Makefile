@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan global-place place cts route gds eco ci-flow loop-report check-floorplan early \
-  picture bench cases clean FORCE
+  picture bench cases clean signoff scan-shift reset-x targets views FORCE
 all: place
 
 # content stamps
@@ -44,9 +44,9 @@ endef
 SYNTH_INPUTS = $(VERILOG_FILES) flow/synthesis.tcl
 FLOORPLAN_INPUTS = constraints/fec_decoder.sdc flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl \
   flow/tracks.tcl flow/setup.tcl
-PLACE_INPUTS = flow/scan_chains.tcl
+PLACE_INPUTS = flow/global_place.tcl flow/scan_chains.tcl flow/ties.tcl
 REPAIR_INPUTS = flow/placement.tcl scripts/placed_timing.tcl scripts/timing_views.tcl
-CTS_INPUTS = flow/clock_tree.tcl
+CTS_INPUTS = flow/clock_tree.tcl flow/delay_chains.tcl
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(VERILOG_FILES),design memories corners synthesis))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(DIE_AREA) $(CORE_AREA),floorplan))
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(GPL_TIMING_DRIVEN),placement))
@@ -119,6 +119,39 @@ early: $(STAMPS)/legal.done
 
 loop-report: $(STAMPS)/place.done
 	$(OPENROAD) scripts/loop_report.tcl -log $(REPORTS)/loop_report.log < /dev/null
+
+# sign-off and the project's own checks on the routed block
+# Every step runs even when one before it fails, so that one pass shows every miss.
+signoff: $(STAMPS)/gds.done
+	@status=0; \
+	signoff run signoff/fec_decoder.toml -D build=$(BUILD) -j $(NUM_CORES) --out $(WORK)/signoff || status=1; \
+	for check in loop-report scan-shift reset-x targets; do \
+	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || { echo "FAILED: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+scan-shift: $(STAMPS)/gds.done
+	SCAN_DIR=$(WORK)/scan_shift tb/scan/run_scan.sh $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt
+
+reset-x:
+	OUT=$(WORK)/reset_x tb/reset_x/run_reset_x.sh
+
+targets: $(STAMPS)/gds.done
+	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef $(OPENROAD) scripts/measure_targets.tcl \
+	  -log $(LOGS)/measure_targets.log < /dev/null
+
+# hand-off views: layout, abstract, timing models by corner, netlist, parasitics, constraints
+VIEWS := $(WORK)/views
+views: $(STAMPS)/gds.done
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEWS=$(VIEWS) ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	    $(OPENROAD) flow/views.tcl -log $(LOGS)/views_$$corner.log < /dev/null; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/fec_decoder.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/fec_decoder.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/fec_decoder.spef
+	cp constraints/fec_decoder.sdc $(VIEWS)/fec_decoder.sdc
 
 picture: $(STAMPS)/place.done
 	ODB=$(RESULTS)/3_place.odb DEF=$(RESULTS)/3_place.def $(OPENROAD) scripts/picture.tcl < /dev/null

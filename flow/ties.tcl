@@ -43,9 +43,9 @@ foreach tie $shared_ties {
 
   for {set first 0} {$first < [llength $ordered]} {incr first $tie_fanout} {
     set group [lrange $ordered $first [expr {$first + $tie_fanout - 1}]]
-    set name "tie_[incr tie_count]"
-    set cell [odb::dbInst_create $block $master $name]
-    set group_net [odb::dbNet_create $block $name]
+    incr tie_count
+    set cell [odb::dbInst_create $block $master "tie_cell_$tie_count"]
+    set group_net [odb::dbNet_create $block "tie_net_$tie_count"]
     [$cell findITerm $output] connect $group_net
     set sum_x 0
     set sum_y 0
