@@ -134,7 +134,7 @@ scan-shift: $(STAMPS)/gds.done
 	SCAN_DIR=$(WORK)/scan_shift tb/scan/run_scan.sh $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt
 
 reset-x:
-	OUT=$(WORK)/reset_x tb/reset_x/run_reset_x.sh
+	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh
 
 targets: $(STAMPS)/gds.done
 	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef $(OPENROAD) scripts/measure_targets.tcl \

@@ -56,7 +56,8 @@ A codeword whose ``sym_last`` comes early is decoded with the missing LLRs at 0.
 ``sym_last`` comes late is decoded from its first expected beats, and the extra beats are
 dropped. Both are flagged by the length-error bit of the status.
 
-``sym_ready`` is low during either reset, after either reset until the core holds a full
+``sym_ready`` is low during a core reset, from the first ``clk_core`` edge after
+``rst_apb_n`` falls until the APB reset ends, after either reset until the core holds a full
 copy of the configuration, and while the input buffer is full. After every core reset,
 including the first one after power-up, the input drops every beat up to and including the
 next one with ``sym_last``. A source that starts at a codeword boundary therefore sends one
