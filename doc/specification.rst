@@ -290,8 +290,8 @@ RM_IHPSG13_1P_256x32   416.64 x 118.78     1         49,488
 Total                                      7         563,910
 ====================== =================== ========= ===============
 
-The cell area is not measured yet. The main sizes follow from it as below. The south row is the
-width of the two posterior banks with halos (1,589 um). The north gap is the north edge left
+The main sizes follow from the cell area as below, and the frozen outline is given under
+RTL freeze. The south row is the width of the two posterior banks with halos (1,589 um). The north gap is the north edge left
 between ``u_check2`` and ``u_check1`` for the APB, scan, clock and reset pins (103 pins), the
 east span is the east edge between ``u_post1`` and ``u_check1`` for the 43 decoded-stream pins,
 and the cell density is the cell area over the core area outside the macros.
@@ -440,7 +440,28 @@ South row fit                    A scan-replaced netlist under about 523,700 um2
 RTL freeze
 ----------
 
-The RTL is not frozen yet. At freeze, the outline is computed from the scan-replaced netlist by
-the rule above and joins the specification's limits, and the macro places follow from it.
-After freeze, a change is made as an ECO on the frozen database, with any RTL or test change
-kept as a patch, so that the frozen design still rebuilds.
+The RTL is frozen at commit 545956d, and ``rtl/`` has not changed since. From freeze on, an
+RTL change needs a reason from a report, a review finding or a failing test, and it is made
+as an ECO on the frozen database, with any RTL or test change kept as a patch, so that the
+frozen design still rebuilds.
+
+The outline follows from the frozen netlist by the rule above (flow2, commit ec027dd) and is
+now fixed. ``scripts/check_floorplan.tcl`` fails on any other outline.
+
+================================ =============================================================
+Item                             Value
+================================ =============================================================
+Cells after scan replacement     1,540,533 um2 (12,861 scan flops), buffers left out
+Macros                           563,910 um2
+Core area at 56%                 3,757,934 um2 wanted, 3,760,496 um2 built
+Core                             (10.08, 11.34) to (2225.76, 1708.56) um, 2215.68 x 1697.22 um
+Die                              2235.84 x 1719.90 um, 1.3000 wide to high
+Die area                         3,845,421 um2
+Starting utilization             55.96%
+================================ =============================================================
+
+All seven macros fit. The south row needs 1,588.96 um of the 2,215.68 um core width, the
+north row 1,557.66 um (``u_check0``, ``u_check2``, ``u_check1`` on its side, halos and 103
+pins at 1.92 um), and the east edge 1,005.82 um of the 1,697.22 um core height. The input
+banks leave 546 um of edge above them and 546 um below them, where the 23 symbol pins
+need 44 um.

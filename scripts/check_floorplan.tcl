@@ -63,6 +63,13 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set tolerance 0.01
 
 # outline and utilization
+# the outline fixed at RTL freeze
+set frozen_die {0.00 0.00 2235.84 1719.90}
+set frozen_core {10.08 11.34 2225.76 1708.56}
+set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {format %.2f [um $value]}]
+set core_box [lmap value [list $core_x0 $core_y0 $core_x1 $core_y1] {format %.2f $value}]
+rule outline/frozen [expr {$die_box eq $frozen_die && $core_box eq $frozen_core}] \
+  "die $die_box and core $core_box, frozen die $frozen_die and core $frozen_core"
 set aspect [expr {double([$die dx]) / [$die dy]}]
 rule outline/aspect [expr {abs($aspect - $target_aspect) < 0.005 * $target_aspect}] [format "die %.2f x %.2f um, %.4f wide to high" [um [$die dx]] [um [$die dy]] $aspect]
 set logic_area 0.0
