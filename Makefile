@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan global-place place cts route gds eco ci-flow loop-report check-floorplan early \
-  picture bench cases clean signoff scan-shift reset-x targets views FORCE
+  picture bench cases clean signoff scan-shift reset-x targets views bad-inputs picture-routed FORCE
 all: place
 
 # content stamps
@@ -125,7 +125,7 @@ loop-report: $(STAMPS)/place.done
 signoff: $(STAMPS)/gds.done
 	@status=0; \
 	signoff run signoff/fec_decoder.toml -D build=$(BUILD) -j $(NUM_CORES) --out $(WORK)/signoff || status=1; \
-	for check in loop-report scan-shift reset-x targets; do \
+	for check in views loop-report scan-shift reset-x targets; do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
@@ -139,6 +139,13 @@ reset-x:
 targets: $(STAMPS)/gds.done
 	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef $(OPENROAD) scripts/measure_targets.tcl \
 	  -log $(LOGS)/measure_targets.log < /dev/null
+
+# The project's own checks on planted faults: each must fail, so each of these passes only
+# when its check caught the fault.
+bad-inputs: $(STAMPS)/gds.done
+	SCAN_DIR=$(WORK)/scan_shift tb/scan/run_scan.sh --bad $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt
+	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh --bad
+	ODB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/measure_targets_bad.tcl -log $(LOGS)/measure_targets_bad.log < /dev/null
 
 # hand-off views: layout, abstract, timing models by corner, netlist, parasitics, constraints
 VIEWS := $(WORK)/views
@@ -156,6 +163,9 @@ views: $(STAMPS)/gds.done
 picture: $(STAMPS)/place.done
 	ODB=$(RESULTS)/3_place.odb DEF=$(RESULTS)/3_place.def $(OPENROAD) scripts/picture.tcl < /dev/null
 	$(PYTHON_EXE) scripts/picture.py $(RESULTS)/3_place.def $(REPORTS)/3_place.png
+
+picture-routed: $(STAMPS)/gds.done
+	$(PYTHON_EXE) scripts/picture.py $(RESULTS)/6_final.def $(REPORTS)/6_final.png 1600 routed
 
 # hooks for the testbench and the test cases
 bench:

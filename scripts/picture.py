@@ -6,6 +6,7 @@ import klayout.lay as lay
 
 def_path, picture_path = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 1600
+routed = len(sys.argv) > 4 and sys.argv[4] == "routed"
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 sram_lef = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
 
@@ -28,6 +29,8 @@ view.max_hier()
 
 # cell and macro outlines, the TopMetal1 straps and the pins
 shown = {"OUTLINE": 0x3060c0, "TopMetal1": 0xd0d0d0}
+if routed:
+    shown.update({"Metal2": 0x80b0e0, "Metal3": 0x90d090, "Metal4": 0xe0c080, "Metal5": 0xd0a0d0})
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current().dup()
