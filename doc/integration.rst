@@ -6,30 +6,33 @@ the frame processor (east), with its APB, scan, clock and reset pins on the nort
 function at the ports is given in :doc:`interface`, and its size and macro arrangement in
 :doc:`specification`.
 
-The block is not signed off. The RTL is complete and the full design has been placed (run1 in
-the run records), but it has not been routed, so none of the hand-off views below exists yet,
-and the outline is not fixed.
+The block is not signed off. The RTL is frozen and the outline fixed (see
+:doc:`specification`). The state of the routed block and of each sign-off check is in the
+README and the run records.
 
 Hand-off views
 --------------
 
-The views are to be written from the routed database into ``build/views/`` by a ``views``
-target of the Makefile, which does not exist yet. The Liberty views will be written from the
-block's constraints in one session per corner.
+``make views`` writes the views from the routed database into ``views/`` of the flow's work
+folder (``build/flow/views/`` by default). Each timing model is written in a session with only
+its own corner loaded, from the functional constraints without the input driving cell, which
+the model would otherwise count into every arc from an input.
 
-=============== ====================================== ========================= ===========
-View            File                                   Content                   Status
-=============== ====================================== ========================= ===========
-GDS             ``fec_decoder.gds``                    Layout with the SRAM GDS  not built
-LEF             ``fec_decoder.lef``                    Abstract, pins, blockages not built
-Liberty         ``fec_decoder_CORNER.lib``             Timing model per corner   not built
-Netlist         ``fec_decoder.v``                      Final netlist             not built
-SPEF            ``fec_decoder_CORNER.spef``            Parasitics per corner     not built
-SDC             ``fec_decoder_MODE.sdc``               Constraints, func, shift  not built
-=============== ====================================== ========================= ===========
+=============== ====================================== ==========================================
+View            File                                   Content
+=============== ====================================== ==========================================
+GDS             ``fec_decoder.gds``                    Layout with the SRAM GDS merged
+LEF             ``fec_decoder.lef``                    Abstract with pins and blockages
+Liberty         ``fec_decoder_slow.lib``,              Timing model at ``slow_1p08V_125C`` and
+                ``fec_decoder_fast.lib``               ``fast_1p32V_m40C``
+Netlist         ``fec_decoder.v``                      Final netlist
+SPEF            ``fec_decoder.spef``                   Parasitics from the flow's extraction rules
+SDC             ``fec_decoder.sdc``                    Both modes, chosen by ``SIGNOFF_MODE``
+=============== ====================================== ==========================================
 
-The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The loop
-report of the radix-4 and check-node recursions goes with the views.
+The kit's extraction rules have one corner, so the SPEF serves both timing models. There is
+no typical-corner model. The loop report of the radix-4 and check-node recursions
+(``make loop-report``) goes with the views.
 
 Pins
 ----

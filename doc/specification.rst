@@ -465,3 +465,36 @@ north row 1,557.66 um (``u_check0``, ``u_check2``, ``u_check1`` on its side, hal
 pins at 1.92 um), and the east edge 1,005.82 um of the 1,697.22 um core height. The input
 banks leave 546 um of edge above them and 546 um below them, where the 23 symbol pins
 need 44 um.
+
+Project checks
+--------------
+
+``signoff`` judges the block. The project's own checks cover what it leaves out, and each one
+has a run on a planted fault that it must fail (``make bad-inputs``).
+
+=============================== ============================================ ================
+Check                           What it shows                                Runs in
+=============================== ============================================ ================
+``tb/scan/run_scan.sh``         Every chain of the final netlist runs from   ``make signoff``
+                                its ``scan_in`` to its ``scan_out`` in the
+                                recorded order, and a 256-bit stream comes
+                                out after exactly the chain's length, with
+                                no unknown bit (Verilator and four-state
+                                Icarus, 40 ns clocks, SRAMs as stubs)
+``tb/reset_x/run_reset_x.sh``   No control output (``sym_ready``,            ``make signoff``
+                                ``dec_valid``, ``dec_last``, ``dec_status``,
+                                ``apb_ready``, ``apb_slverr``) is unknown
+                                after reset, with every register starting
+                                unknown, through traffic and a reset of each
+                                domain alone (Icarus on a generic Yosys
+                                netlist, since Icarus does not read three
+                                constructs of the RTL)
+``scripts/loop_report.tcl``     Worst path, logic levels and slack of each   ``make signoff``
+                                recursion loop at both corners
+``scripts/measure_targets.tcl`` Aspect, starting utilization, pin edges, and ``make signoff``
+                                clock insertion and skew over every register
+                                and SRAM clock pin, one corner a session
+``scripts/check_floorplan.tcl`` Flow settings, frozen outline, macros,       CI
+                                halos, channel, pin edges and chains on the
+                                placement
+=============================== ============================================ ================
