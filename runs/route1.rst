@@ -51,10 +51,10 @@ Figures
 Item                                 route1 (cts1)     flow2 placement (commit ec027dd)
 ==================================== ================= =================================
 Largest signal net                   11,695 pins       10 pins
-Tie cells on the shared nets        2                 1,574
+Tie cells on the shared nets         2                 1,574
 Input channel                        60 um             90 um
 Setup WNS, slow, ideal clocks        -0.017 ns (run1)  -0.027 ns
-Global routing overflow              16                not yet run
+Global routing overflow              16                0 (flow2, see flow3)
 ==================================== ================= =================================
 
 .. image:: place_flow2.png
