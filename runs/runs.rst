@@ -15,8 +15,14 @@ noabc      ad1b858 placement   -1.717    -2426.3     -0.545      13.5%          
 td         0b283e4 placement   -1.455    -98.6       -0.581      n/a            none  1,495,403    2211.36 x 1701.00
 run1       82d51bd placement   -0.017    -0.017      -0.475      11.8%          none  1,560,678    2245.92 x 1727.46
 cts1       82d51bd clock tree  -0.240    -3.79       +0.050      n/a            none  1,560,678    2245.92 x 1727.46
+route1     82d51bd global rt.  n/a       n/a         n/a         16 (GRT)       none  1,560,678    2245.92 x 1727.46
+flow2      ec027dd clock tree  -0.011    n/a         +0.050      0 (GRT)        none  1,540,533    2235.84 x 1719.90
+flow3      d7c436b clock tree  -0.011    n/a         +0.050      0 (GRT)        none  1,540,533    2235.84 x 1719.90
 ========== ======= =========== ========= =========== =========== ============== ===== ============ ============================
 
 Cell area is the standard-cell area after scan replacement that sizes the outline. The first
-run used the working tree just before commit ad1b858, with the same decoders. Records:
-:doc:`first_placements` (first, noabc, td) and :doc:`place_run1` (run1, cts1).
+run used the working tree just before commit ad1b858, with the same decoders. From route1 on,
+the overflow column gives global routing's overflow. Flow2 and flow3 carry the frozen RTL
+(545956d); the commit is that of the flow. Records: :doc:`first_placements` (first, noabc,
+td), :doc:`place_run1` (run1, cts1), :doc:`route1`, :doc:`cts_trials` and :doc:`flow3`
+(flow2, flow3).
