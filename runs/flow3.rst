@@ -38,8 +38,11 @@ At the fast corner the flow2 tree has 0.362 ns of skew over 1.891 to 2.252 ns. c
 0.076 ns of skew at the slow corner. Every SRAM clock pin arrives between 0.13 ns before and
 0.42 ns after the registers that capture its read data at the slow corner.
 
-Global routing (flow2)
-----------------------
+Global routing
+--------------
+
+Flow2 and flow3 gave the same global route, repair and antenna figures, so flow2's lines
+stand for both.
 
 .. code-block:: text
 
@@ -54,3 +57,29 @@ Global routing (flow2)
 Global routing has no overflow. Setup read -0.871 ns on global-route parasitics and was
 repaired to 0.000 ns with 173 buffers and 280 resized cells, after which 440 endpoints
 needed hold repair.
+
+Flow3 then took 1,236 s of repair at global route (440 hold buffers) and fixed 107 antenna
+violations with 112 diodes and 23 jumpers, leaving none.
+
+Detailed routing
+----------------
+
+Detailed routing took 2,481 s at 12 threads, and its violations fell to zero in the seventh
+iteration. Most of the early ones were Metal2 spacing and shorts at cell pins.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 29132.
+   [INFO DRT-0199]   Number of violations = 5502.
+   [INFO DRT-0199]   Number of violations = 4513.
+   Viol/Layer      Metal2 Metal3 Metal4 Metal5
+   Metal Spacing     2841     65     53      5
+   Short             1274    120     67     85
+   [INFO DRT-0199]   Number of violations = 73.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 6547048 um.
+   Total number of vias = 811343.
+   [INFO GRT-0012] Found 14 antenna violations.
+   [INFO GRT-0015] Inserted 19 diodes.
