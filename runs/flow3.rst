@@ -83,3 +83,79 @@ iteration. Most of the early ones were Metal2 spacing and shorts at cell pins.
    Total number of vias = 811343.
    [INFO GRT-0012] Found 14 antenna violations.
    [INFO GRT-0015] Inserted 19 diodes.
+
+After detailed routing, three antenna rounds added 21 diodes in all and left none
+(``ANT-0002 Found 0 net violations``). ``make route gds`` took 2 h 16 min. The routed design
+is 63% full (``Design area 2356910 um^2``).
+
+.. image:: route_flow3.png
+
+Sign-off and own checks on the routed block
+-------------------------------------------
+
+``signoff run signoff/fec_decoder.toml -D build=build/flow3 -j 10 --record`` and ``make -j 5
+views loop-report scan-shift reset-x targets BUILD=build/flow3`` ran on the routed database.
+The lines below are those that had finished when this record was written.
+
+.. code-block:: text
+
+   PASS  lock, design, bench, placement, size, structure, antenna, coverage, crossings,
+         equiv, grid, parasitics, corners
+   FAIL  electrical   6 of 19 items passed
+         slew/func/slow_1p08V_125C: 82 pins over; worst _362634_/GATE 3.958 ns (at most 2.507)
+         capacitance/func/slow_1p08V_125C: 38 pins over; worst _288060_/Y 402.8 fF (at most 300)
+         slew/func/fast_1p32V_m40C: 41 pins over; worst u_input1.u_macro/A_BIST_BM[1] 0.5122 ns (at most 0.38)
+   FAIL  slack        32 of 39 items passed
+         setup/func/slow_1p08V_125C: -1.3564 ns, u_input_buffer.hold_valid[0]$_DFFE_PN0P_/Q to
+           _362634_/GATE; 112 of 26353 endpoints miss, by 29.86 ns in all
+         hold/func/slow_1p08V_125C: -0.090359 ns, u_ldpc.chk0_we$_DFF_PN0_/Q to
+           u_check2.u_macro/A_REN; 13 of 26214 endpoints miss
+         hold/func/fast_1p32V_m40C: -0.061367 ns, u_input_buffer.low_half[2]$_DFFE_PN0P_/Q to
+           u_input1.rdata[9]$_DFF_P_/SCD; 59 of 26214 endpoints miss
+
+The setup misses come from long nets that the repair at global route did not buffer. The
+worst path ends at the enable of a clock gate through ``_361919_`` (sg13g2_nor2b_1), which
+drives 311 fF alone with a slew of 3.95 ns; its launching register drives 289 fF. The slew at
+the SRAM BIST mask pins at the fast corner comes from tie cells that serve eight pins spread
+along a bank's edge. The hold misses lie at SRAM enables and on scan paths into the input
+registers. These are the work of a repair round on the routed database (``make eco``), which
+was not run.
+
+Own checks on the routed block, all passing:
+
+.. code-block:: text
+
+   chain  clock     length  trace  verilator  icarus  result
+   0      clk_core  1809    PASS   PASS       PASS    PASS
+   ...
+   7      clk_apb   199     PASS   PASS       PASS    PASS
+   SCAN PASS
+   RESET_X PASS
+   PASSED: 0 targets missed or not measured
+   clock     corner   pins     min    mean     max    skew
+   clk_apb   slow     199   0.956   1.005   1.024   0.068
+   clk_core  slow   12669   3.439   3.846   4.483   1.044
+   clk_apb   fast     199   0.413   0.434   0.443   0.030
+   clk_core  fast   12669   1.556   1.703   2.108   0.551
+
+With extracted parasitics, the clk_core skew is 1.044 ns at the slow corner, against 0.575 ns
+estimated after the clock tree.
+
+The loop report on the routed database first gave every loop 2.2 to 2.7 ns more than after
+the clock tree. The script had extracted parasitics in its own session for one process
+corner, which left the slow corner without wire delay. It now reads the flow's SPEF for both
+corners (``scripts/timing_views.tcl``), and every loop is positive at both corners:
+
+.. code-block:: text
+
+   loop                 corner flops    slack  cells  logic
+   turbo_forward        slow    144    0.482     27     24
+   turbo_forward        fast    144    4.477     25     22
+   turbo_acquisition    slow    144    0.446     27     19
+   turbo_acquisition    fast    144    4.432     28     18
+   turbo_backward       slow    144    0.206     26     21
+   turbo_backward       fast    144    4.333     26     21
+   turbo_recompute      slow    144    0.249     24     19
+   turbo_recompute      fast    144    4.354     24     19
+   ldpc_check_node_min  slow    120    3.977     10      6
+   ldpc_check_node_min  fast    120    5.840     10      6

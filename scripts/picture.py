@@ -29,8 +29,10 @@ view.max_hier()
 
 # cell and macro outlines, the TopMetal1 straps and the pins
 shown = {"OUTLINE": 0x3060c0, "TopMetal1": 0xd0d0d0}
+# Fill cells cover the whole core once routed, so the routed picture shows the wiring
+# instead of the cell outlines.
 if routed:
-    shown.update({"Metal2": 0x80b0e0, "Metal3": 0x90d090, "Metal4": 0xe0c080, "Metal5": 0xd0a0d0})
+    shown = {"Metal2": 0x4070c0, "Metal3": 0x40a040, "Metal4": 0xc09030, "Metal5": 0xa050a0, "TopMetal1": 0xd0d0d0}
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current().dup()

@@ -49,9 +49,13 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# A routed database takes the flow's SPEF, which serves both corners. An extraction in this
+# session would annotate only one process corner and leave the other without wires.
+set spef [file rootname $odb].spef
+if {$routed && [file exists $spef]} {
+  read_spef $spef
+} elseif {$routed} {
+  error "timing: $odb is routed and has no SPEF at $spef"
 } else {
   estimate_parasitics -placement
 }
