@@ -18,9 +18,12 @@ cts1       82d51bd clock tree  -0.240    -3.79       +0.050      n/a            
 route1     82d51bd global rt.  n/a       n/a         n/a         16 (GRT)       none  1,560,678    2245.92 x 1727.46
 flow2      ec027dd clock tree  -0.011    n/a         +0.050      0 (GRT)        none  1,540,533    2235.84 x 1719.90
 flow3      d7c436b clock tree  -0.011    n/a         +0.050      0 (GRT)        none  1,540,533    2235.84 x 1719.90
+flow3      d7c436b routed      -1.356    -29.86      -0.090      0 (GRT)        0     1,540,533    2235.84 x 1719.90
 ========== ======= =========== ========= =========== =========== ============== ===== ============ ============================
 
-Cell area is the standard-cell area after scan replacement that sizes the outline. The first
+The routed row is signoff's timing with extracted parasitics (slow corner for setup, the
+worst corner for hold) and the detailed router's DRC count. Cell area is the standard-cell
+area after scan replacement that sizes the outline. The first
 run used the working tree just before commit ad1b858, with the same decoders. From route1 on,
 the overflow column gives global routing's overflow. Flow2 and flow3 carry the frozen RTL
 (545956d); the commit is that of the flow. Records: :doc:`first_placements` (first, noabc,

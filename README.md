@@ -2,30 +2,30 @@
 
 `fec_decoder` is the CCSDS telemetry decoder of a ground-receiver chip, for the turbo code (k=1784, rate 1/2) and the AR4JA LDPC codes (k=1024, rates 1/2, 2/3 and 4/5). It is a hard macro on IHP SG13G2 with a 137.5 MHz core clock and seven SRAM macros, planned at about 32,000 placed cells.
 
-![Placed layout of flow3, the frozen RTL](runs/place_flow2.png)
+![Routed layout of flow3, the frozen RTL](runs/route_flow3.png)
 
-The block is not signed off. The RTL is frozen (commit 545956d) and passes its testbench bit-exact on every code with both throughput goals met. The outline is fixed at 2235.84 x 1719.90 um. Flow3 carries the frozen RTL through placement, clock tree and global routing with no overflow, and detailed routing was still running when this state was recorded (see `runs/flow3.rst`), so no full sign-off verdict exists yet. Open items are in `signoff/pending`.
+The block is not signed off. The RTL is frozen (commit 545956d) and passes its testbench bit-exact on every code with both throughput goals met. The outline is fixed at 2235.84 x 1719.90 um. Flow3 routed the frozen design with no DRC or antenna violation and wrote its GDS and hand-off views. Sign-off on it fails on setup, slew and clock slew from long nets that still need a repair round on the routed database, and the full run had not finished every check when this state was recorded (`runs/flow3.rst`). Open items are in `signoff/pending`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 137.5 MHz at slow, 1.08 V, 125 C with OCV; hold also at fast | after the clock tree and repair: setup -0.011 ns, hold +0.050 ns (placement parasitics); after global-route repair: setup 0.000 ns | flow3 |
-| APB clock | 50 MHz, asynchronous to the core | in the same timing runs | flow3 |
+| Core clock | 137.5 MHz at slow, 1.08 V, 125 C with OCV; hold also at fast | routed, extracted: setup -1.356 ns at slow (112 endpoints, unbuffered long nets), hold -0.090 ns at slow and -0.061 ns at fast; not met | flow3, signoff |
+| APB clock | 50 MHz, asynchronous to the core | in the same sign-off timing | flow3, signoff |
 | Clock uncertainty | setup 220 ps, hold 50 ps | applied in every timing run | all |
-| Port budgets | symbols 2.9 ns, decoded stream 3.3 ns, APB 10 ns | held by `signoff run --early`: pass | flow3 placement |
-| Modes | functional, and scan shift at 25 MHz | both modes in the one SDC; early sign-off passes | flow3 placement |
-| Scan and clock gating | full scan, clock gating | 8 chains, 12,861 of 12,861 flops, each traced and shifted by `tb/scan/run_scan.sh` on the placed netlist; 218 clock gates | flow3 |
-| Clock tree | one tree a clock, fanout 8, SRAM clocks balanced against their capture registers | clk_core insertion 3.99 to 4.57 ns, skew 0.575 ns (slow), 0.362 ns (fast); SRAM clocks 0.13 ns before to 0.42 ns after their capture registers | flow2 (same tree as flow3) |
-| Outline | 1.3:1, 56% starting utilization, fixed at RTL freeze | 2235.84 x 1719.90 um die, core 2215.68 x 1697.22 um, 55.96%; frozen | flow2/flow3 |
-| Pin edges | symbols west, decoded data east, APB and scan north | `scripts/measure_targets.tcl` and `scripts/check_floorplan.tcl`: pass | flow3 |
-| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | set in the flow; global routing uses Metal2 to Metal5 | flow3 |
-| Static IR drop | 3% per rail | not measured yet (no routed design) | |
+| Port budgets | symbols 2.9 ns, decoded stream 3.3 ns, APB 10 ns | signoff `sdc` and `constrained`: pass | flow3, signoff |
+| Modes | functional, and scan shift at 25 MHz | both timed by signoff from the one SDC | flow3, signoff |
+| Scan and clock gating | full scan, clock gating | 8 chains, 12,861 of 12,861 flops, each traced and shifted through the routed netlist by `tb/scan/run_scan.sh`: pass; 218 clock gates | flow3 |
+| Clock tree | one tree a clock, fanout 8, SRAM clocks balanced against their capture registers | clk_core insertion 3.44 to 4.48 ns and skew 1.044 ns at slow (0.551 ns at fast); SRAM clocks 0.30 ns before to 0.46 ns after their capture registers; clock slew 254 ps at 16 pins against 150 | flow3, extracted |
+| Outline | 1.3:1, 56% starting utilization, fixed at RTL freeze | 2235.84 x 1719.90 um die, core 2215.68 x 1697.22 um, 55.96%; frozen | flow3 |
+| Pin edges | symbols west, decoded data east, APB and scan north | `scripts/measure_targets.tcl` on the routed block: pass | flow3 |
+| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5 | flow3 |
+| Static IR drop | 3% per rail | flow's own estimate 0.30% (VDD) and 0.17% (VSS); signoff's `ir` not finished | flow3 |
 | Placed cells | about 32,000 | 115,207 after the clock tree (94,704 logic cells in the synthesized netlist) | flow3 |
 | LDPC rate 1/2, 10 iterations | 11,500 cycles a codeword | 10,429 | bench `workload`, 545956d |
 | Turbo, 8 iterations | 18,000 cycles a codeword | 17,877 (source at 20 cycles a beat; 17,169 decoder-limited) | bench `workload`, 545956d |
-| Recursion loops | positive slack at both corners | after the clock tree: all positive but turbo_backward, -0.002 ns at slow (placement parasitics) | flow2 loop report |
-| Bit-exact against the model | every code and rate | 12 of 12 runs pass; coverage 99.0% of lines, 98.3% of branches | bench, 545956d |
+| Recursion loops | positive slack at both corners | all positive on the routed block; worst turbo_backward +0.206 ns at slow | flow3 loop report |
+| Bit-exact against the model | every code and rate | 12 of 12 runs pass on the RTL and on both netlists (signoff `bench`, `gatesim`); coverage 99.0% of lines, 98.3% of branches | flow3, signoff |
 
 ## Layout of the repository
 
