@@ -10,7 +10,7 @@ been routed, so overflow is the global placer's estimate and no DRC count exists
 Run        Commit  Stage       WNS (ns)  TNS (ns)    Hold (ns)   Placer         DRC   Cell area    Die (um)
                                                                  overflow tiles       (um2)
 ========== ======= =========== ========= =========== =========== ============== ===== ============ ============================
-first      (tree) placement   -2.985    -3582.3     -0.569      14.1%          none  1,491,783    2211.36 x 1701.00
+first      (tree)  placement   -2.985    -3582.3     -0.569      14.1%          none  1,491,783    2211.36 x 1701.00
 noabc      ad1b858 placement   -1.717    -2426.3     -0.545      13.5%          none  1,540,295    2235.84 x 1719.90
 td         0b283e4 placement   -1.455    -98.6       -0.581      n/a            none  1,495,403    2211.36 x 1701.00
 run1       82d51bd placement   -0.017    -0.017      -0.475      11.8%          none  1,560,678    2245.92 x 1727.46
