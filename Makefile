@@ -45,7 +45,7 @@ SYNTH_INPUTS = $(VERILOG_FILES) flow/synthesis.tcl
 FLOORPLAN_INPUTS = constraints/fec_decoder.sdc flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl \
   flow/tracks.tcl flow/setup.tcl
 PLACE_INPUTS = flow/global_place.tcl flow/scan_chains.tcl flow/ties.tcl
-REPAIR_INPUTS = flow/placement.tcl scripts/placed_timing.tcl scripts/timing_views.tcl
+REPAIR_INPUTS = flow/placement.tcl
 CTS_INPUTS = flow/clock_tree.tcl flow/delay_chains.tcl
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(VERILOG_FILES),design memories corners synthesis))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(DIE_AREA) $(CORE_AREA),floorplan))

@@ -19,6 +19,8 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# long nets first: slew and capacitance, then setup and hold
+repair_design -verbose
 repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
