@@ -95,12 +95,20 @@ Sign-off and own checks on the routed block
 
 ``signoff run signoff/fec_decoder.toml -D build=build/flow3 -j 10 --record`` and ``make -j 5
 views loop-report scan-shift reset-x targets BUILD=build/flow3`` ran on the routed database.
-The lines below are those that had finished when this record was written.
+The lines below are those that had finished when this record was written. The DRC deck was
+still running then, and goals, record, levels and faults come after it.
 
 .. code-block:: text
 
    PASS  lock, design, bench, placement, size, structure, antenna, coverage, crossings,
-         equiv, grid, parasitics, corners
+         equiv, grid, parasitics, corners, exceptions, constrained, sdc, macros, gatesim,
+         power, mutants, routing, ir, lvs
+   FAIL  clocks       14 of 16 items passed
+         slew/func/typ_1p20V_25C: 254.3 ps (at most 150), u_input_buffer.beat_last[0]$_DFFE_PP_/CLK;
+           16 of 12861 pins over
+   OPEN  rtl          4 of 6 items passed
+         registers: 4329 of 12655 registers' next states differ from the RTL
+         macros: 11 of 1718 macro inputs differ from the RTL
    FAIL  electrical   6 of 19 items passed
          slew/func/slow_1p08V_125C: 82 pins over; worst _362634_/GATE 3.958 ns (at most 2.507)
          capacitance/func/slow_1p08V_125C: 38 pins over; worst _288060_/Y 402.8 fF (at most 300)

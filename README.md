@@ -4,7 +4,7 @@
 
 ![Routed layout of flow3, the frozen RTL](runs/route_flow3.png)
 
-The block is not signed off. The RTL is frozen (commit 545956d) and passes its testbench bit-exact on every code with both throughput goals met. The outline is fixed at 2235.84 x 1719.90 um. Flow3 routed the frozen design with no DRC or antenna violation and wrote its GDS and hand-off views. Sign-off on it fails on setup, slew and clock slew from long nets that still need a repair round on the routed database, and the full run had not finished every check when this state was recorded (`runs/flow3.rst`). Open items are in `signoff/pending`.
+The block is not signed off. The RTL is frozen (commit 545956d) and passes its testbench bit-exact on every code with both throughput goals met. The outline is fixed at 2235.84 x 1719.90 um. Flow3 routed the frozen design with no DRC or antenna violation and wrote its GDS and hand-off views. Sign-off on it passes LVS, routing, antennas, the grid, static drop, power, equivalence, gate-level simulation, crossings and the constraints, and fails on setup, slew and clock slew from long nets that still need a repair round on the routed database. The RTL comparison is open and the DRC deck had not finished when this state was recorded (`runs/flow3.rst`). Open items are in `signoff/pending`.
 
 ## Targets
 
@@ -20,7 +20,7 @@ The block is not signed off. The RTL is frozen (commit 545956d) and passes its t
 | Outline | 1.3:1, 56% starting utilization, fixed at RTL freeze | 2235.84 x 1719.90 um die, core 2215.68 x 1697.22 um, 55.96%; frozen | flow3 |
 | Pin edges | symbols west, decoded data east, APB and scan north | `scripts/measure_targets.tcl` on the routed block: pass | flow3 |
 | Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5 | flow3 |
-| Static IR drop | 3% per rail | flow's own estimate 0.30% (VDD) and 0.17% (VSS); signoff's `ir` not finished | flow3 |
+| Static IR drop | 3% per rail | signoff `ir`: pass (the flow's own estimate 0.30% on VDD, 0.17% on VSS) | flow3, signoff |
 | Placed cells | about 32,000 | 115,207 after the clock tree (94,704 logic cells in the synthesized netlist) | flow3 |
 | LDPC rate 1/2, 10 iterations | 11,500 cycles a codeword | 10,429 | bench `workload`, 545956d |
 | Turbo, 8 iterations | 18,000 cycles a codeword | 17,877 (source at 20 cycles a beat; 17,169 decoder-limited) | bench `workload`, 545956d |
