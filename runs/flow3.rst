@@ -167,3 +167,26 @@ corners (``scripts/timing_views.tcl``), and every loop is positive at both corne
    turbo_recompute      fast    144    4.354     24     19
    ldpc_check_node_min  slow    120    3.977     10      6
    ldpc_check_node_min  fast    120    5.840     10      6
+
+ECO trial
+---------
+
+A first round of ``flow/eco.tcl`` on the routed database (run through the flow's ``run``
+target at 4 threads, because ``make eco`` would have rebuilt the placement after a report
+script had changed) saw far fewer misses than sign-off, since the flow times the nominal
+extraction and sign-off the maximum RC (1.12 times the capacitance) at the slow corner:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 14 slew violations.
+   [INFO RSZ-0036] Found 14 capacitance violations.
+   [INFO RSZ-0038] Inserted 16 buffers in 37 nets.
+   [INFO RSZ-0094] Found 24 endpoints with setup violations.
+   final | ... | 0.038 | ... (setup WNS after repair, flow's view)
+   [INFO RSZ-0046] Found 245 endpoints with hold violations.
+   final | 0 | 255 | 0 | +0.2% | 0.050 | 0.000 (hold after repair, flow's view)
+
+Its detailed routing was still running, with 2,098 violations at the first pass, when this
+record was written, and its result has no final stage or sign-off configuration yet. The next
+round must repair against the sign-off view of the parasitics (the maximum RC at the slow
+corner), or with a margin that covers it.
