@@ -41,7 +41,7 @@ $(STAMPS)/$(1).sha: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-SYNTH_INPUTS = $(VERILOG_FILES) flow/synthesis.tcl
+SYNTH_INPUTS = $(VERILOG_FILES) flow/synthesis.tcl flow/parasitics.tcl
 FLOORPLAN_INPUTS = constraints/fec_decoder.sdc flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl \
   flow/tracks.tcl flow/setup.tcl
 PLACE_INPUTS = flow/global_place.tcl flow/scan_chains.tcl flow/ties.tcl

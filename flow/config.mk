@@ -23,6 +23,8 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 # corners
 export CORNERS = slow fast
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+# the slow corner's wires at sign-off's maximum RC (flow/parasitics.tcl)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -60,6 +62,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placement.tcl
 export PLACE_REPAIR ?= 1
 export SCAN_CHAINS = 8
 export TNS_END_PERCENT = 100
+# repair_design leaves room below the slew and capacitance limits, for the wires that
+# routing adds after the repair at global route (flow3: 82 slew and 38 capacitance misses)
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
