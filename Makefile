@@ -17,6 +17,13 @@ RESULTS := $(WORK)/results/ihp-sg13g2/fec_decoder/base
 REPORTS := $(WORK)/reports/ihp-sg13g2/fec_decoder/base
 LOGS := $(WORK)/logs/ihp-sg13g2/fec_decoder/base
 STAMPS := $(WORK)/stamps
+# the final block: the routed block after the ECO round (stage eco)
+FINAL := $(WORK)/results/ihp-sg13g2/fec_decoder/eco
+FINAL_LOGS := $(WORK)/logs/ihp-sg13g2/fec_decoder/eco
+FINAL_REPORTS := $(WORK)/reports/ihp-sg13g2/fec_decoder/eco
+# the ECO round's margins below sign-off's clock slew limit and above zero setup slack (ns)
+ECO_CLOCK_SLEW_MARGIN ?= 0.015
+ECO_SETUP_MARGIN ?= 0.05
 
 # an outline fixed on the command line, as at RTL freeze
 OUTLINE_ARGS := $(if $(DIE_AREA),DIE_AREA="$(DIE_AREA)" CORE_AREA="$(CORE_AREA)")
@@ -27,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan global-place place cts route gds eco ci-flow loop-report check-floorplan early \
-  picture bench cases clean signoff scan-shift reset-x targets views bad-inputs picture-routed FORCE
+  picture bench cases clean signoff eco scan-shift reset-x targets views bad-inputs picture-routed FORCE
 all: place
 
 # content stamps
@@ -53,6 +60,7 @@ $(eval $(call stamp,place,$(PLACE_INPUTS),$(GPL_TIMING_DRIVEN),placement))
 $(eval $(call stamp,repair,$(REPAIR_INPUTS),,placement))
 $(eval $(call stamp,cts,$(CTS_INPUTS),,clock tree))
 $(eval $(call stamp,route,,,routing))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_ties.tcl,$(ECO_CLOCK_SLEW_MARGIN) $(ECO_SETUP_MARGIN),))
 
 # synthesis
 synth: $(STAMPS)/synth.done
@@ -104,8 +112,28 @@ $(STAMPS)/gds.done: $(STAMPS)/route.done
 	touch $@
 
 # timing ECO on the routed database
-eco: $(STAMPS)/gds.done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+# Sign-off's extraction of the routed block (the base variant) gives the round its
+# parasitics; the same run records the routed block's timing before the round.
+$(STAMPS)/route_signoff.done: $(STAMPS)/gds.done
+	signoff run signoff/fec_decoder.toml -D build=$(BUILD) -D variant=base -j $(NUM_CORES) \
+	  --only parasitics,slack,electrical,clocks --out $(WORK)/signoff_route > $(WORK)/signoff_route.log 2>&1 || true
+	tail -40 $(WORK)/signoff_route.log
+	ls $(WORK)/signoff_route/parasitics/*.spef
+	touch $@
+
+eco: $(STAMPS)/eco.done
+$(STAMPS)/eco.done: $(STAMPS)/route_signoff.done $(STAMPS)/eco.sha
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.odb $(FINAL)/6_0_route.odb
+	cp $(RESULTS)/6_final.sdc $(FINAL)/6_0_route.sdc
+	ECO_SPEF_DIR=$(WORK)/signoff_route/parasitics ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(ORFS) FLOW_VARIANT=eco CORNERS="slow fast typ" \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	test -s $(FINAL)/6_1_fill.odb
+	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	touch $@
 
 # checks
 ci-flow: $(STAMPS)/legal.done
@@ -122,7 +150,7 @@ loop-report: $(STAMPS)/place.done
 
 # sign-off and the project's own checks on the routed block
 # Every step runs even when one before it fails, so that one pass shows every miss.
-signoff: $(STAMPS)/gds.done
+signoff: $(STAMPS)/eco.done
 	@status=0; \
 	signoff run signoff/fec_decoder.toml -D build=$(BUILD) -j $(NUM_CORES) --out $(WORK)/signoff || status=1; \
 	for check in views loop-report scan-shift reset-x targets; do \
@@ -130,42 +158,42 @@ signoff: $(STAMPS)/gds.done
 	done; \
 	exit $$status
 
-scan-shift: $(STAMPS)/gds.done
-	SCAN_DIR=$(WORK)/scan_shift tb/scan/run_scan.sh $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt
+scan-shift: $(STAMPS)/eco.done
+	SCAN_DIR=$(WORK)/scan_shift tb/scan/run_scan.sh $(FINAL)/6_final.v $(REPORTS)/scan_chains.txt
 
 reset-x:
 	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh
 
-targets: $(STAMPS)/gds.done
-	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef $(OPENROAD) scripts/measure_targets.tcl \
-	  -log $(LOGS)/measure_targets.log < /dev/null
+targets: $(STAMPS)/eco.done
+	ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef $(OPENROAD) scripts/measure_targets.tcl \
+	  -log $(FINAL_LOGS)/measure_targets.log < /dev/null
 
 # The project's own checks on planted faults: each must fail, so each of these passes only
 # when its check caught the fault.
-bad-inputs: $(STAMPS)/gds.done
-	SCAN_DIR=$(WORK)/scan_shift tb/scan/run_scan.sh --bad $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt
+bad-inputs: $(STAMPS)/eco.done
+	SCAN_DIR=$(WORK)/scan_shift tb/scan/run_scan.sh --bad $(FINAL)/6_final.v $(REPORTS)/scan_chains.txt
 	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh --bad
-	ODB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/measure_targets_bad.tcl -log $(LOGS)/measure_targets_bad.log < /dev/null
+	ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/measure_targets_bad.tcl -log $(FINAL_LOGS)/measure_targets_bad.log < /dev/null
 
 # hand-off views: layout, abstract, timing models by corner, netlist, parasitics, constraints
 VIEWS := $(WORK)/views
-views: $(STAMPS)/gds.done
+views: $(STAMPS)/eco.done
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner VIEWS=$(VIEWS) ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
-	    $(OPENROAD) flow/views.tcl -log $(LOGS)/views_$$corner.log < /dev/null; \
+	  VIEW_CORNER=$$corner VIEWS=$(VIEWS) ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef \
+	    $(OPENROAD) flow/views.tcl -log $(FINAL_LOGS)/views_$$corner.log < /dev/null; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/fec_decoder.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/fec_decoder.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/fec_decoder.spef
+	cp $(FINAL)/6_final.gds $(VIEWS)/fec_decoder.gds
+	cp $(FINAL)/6_final.v $(VIEWS)/fec_decoder.v
+	cp $(FINAL)/6_final.spef $(VIEWS)/fec_decoder.spef
 	cp constraints/fec_decoder.sdc $(VIEWS)/fec_decoder.sdc
 
 picture: $(STAMPS)/place.done
 	ODB=$(RESULTS)/3_place.odb DEF=$(RESULTS)/3_place.def $(OPENROAD) scripts/picture.tcl < /dev/null
 	$(PYTHON_EXE) scripts/picture.py $(RESULTS)/3_place.def $(REPORTS)/3_place.png
 
-picture-routed: $(STAMPS)/gds.done
-	$(PYTHON_EXE) scripts/picture.py $(RESULTS)/6_final.def $(REPORTS)/6_final.png 1600 routed
+picture-routed: $(STAMPS)/eco.done
+	$(PYTHON_EXE) scripts/picture.py $(FINAL)/6_final.def $(FINAL_REPORTS)/6_final.png 1600 routed
 
 # hooks for the testbench and the test cases
 bench:
@@ -174,6 +202,6 @@ cases:
 clean:
 	rm -rf $(WORK)
 
-export RESULTS REPORTS LOGS
+export RESULTS REPORTS LOGS FINAL
 export SDC_FILE := $(CURDIR)/constraints/fec_decoder.sdc
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2

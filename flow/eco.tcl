@@ -1,60 +1,202 @@
-# A timing ECO round on the routed database, run by make through the flow's environment. It
-# repairs against the flow's own constraints, which leave scan free so that shift paths get
-# hold repair too, and then routes only what changed.
+# A timing and electrical ECO round on the routed block (make stage eco).
+#
+# make runs it in the flow's environment as FLOW_VARIANT eco, with the corners slow, fast
+# and typical, on a copy of the routed block (6_0_route.odb, the base variant's 6_final).
+# The parasitics are sign-off's own extraction of that block, one SPEF for each corner
+# (ECO_SPEF_DIR), so that the repair sees what sign-off judges: the flow's own extraction
+# is nominal, while sign-off times the slow corner at maximum RC. Nets that the round
+# changes are estimated from global routing, at the slow corner's scaled RC
+# (flow/parasitics.tcl).
+#
+# The round first gives SRAM inputs on tie cells ties of their own (flow/eco_ties.tcl), then
+# repairs slew and capacitance, the clock slew at the register pins (sign-off's
+# limit of 150 ps at the typical corner), then setup and hold against the flow's
+# constraints, which leave scan free so that shift paths get hold repair too. Cells that
+# the round does not touch stay where they are; every net of a new, moved, resized or
+# removed cell loses its wires and is routed again. The result is 6_1_fill.odb of the eco
+# variant, from which the flow's final report and GDS steps make the final block.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design 6_0_route.odb 6_0_route.sdc
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
-# Parasitics come from the final SPEF, because extract_parasitics rewrites the router's
-# wires into shapes that the detailed router then rejects (DRT-1010).
-read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
 
-# cells before the repair, with their places and nets
+# cells before the round, with their places, masters, nets and placement status
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] \
-    [lmap term [$inst getITerms] {expr {[$term getNet] eq "NULL" ? "" : [[$term getNet] getName]}}]]
+    [lmap term [$inst getITerms] {expr {[$term getNet] eq "NULL" ? "" : [[$term getNet] getName]}}] \
+    [$inst getPlacementStatus]]
 }
+
+# SRAM tie groups first: the database changes before any parasitics are read, so that the
+# estimator's state stays consistent (EST-0104 otherwise)
+source [file join [file dirname [info script]] eco_ties.tcl]
+
+# sign-off's corner names for the flow's corners
+set ::eco_spef_names {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
+foreach corner $::env(CORNERS) {
+  set spef $::env(ECO_SPEF_DIR)/[dict get $::eco_spef_names $corner].spef
+  if {![file exists $spef]} {
+    error "eco: no sign-off parasitics for corner $corner: $spef"
+  }
+  read_spef -corner $corner $spef
+}
+
+set ::eco_clock_slew_limit 0.150
+set ::eco_clock_slew_target [expr {$::eco_clock_slew_limit - $::env(ECO_CLOCK_SLEW_MARGIN)}]
+set ::eco_setup_margin $::env(ECO_SETUP_MARGIN)
+
+proc eco_report {title} {
+  puts "eco: $title"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -violators -format slack_only
+}
+
+# register clock pins whose slew at the typical corner is over the target (ns)
+proc eco_slow_clock_pins {} {
+  set scenes [list [sta::find_scene typ]]
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        if {[$vertex slew_scenes_string $edge $scenes max 0 4] > $::eco_clock_slew_target} {
+          lappend pins $pin
+          break
+        }
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+eco_report "before the round (the tie groups already changed)"
 
 remove_fillers
 global_route -start_incremental
-# long nets first: slew and capacitance, then setup and hold
-repair_design -verbose
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+
+# slew and capacitance first, with the flow's margins
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
+# clock slew: each clock net that feeds a pin over the target gets a stronger driver, or,
+# where none is stronger, a buffer of the tree's largest kind in front of its loads
+set strongest [lindex $::env(CTS_BUF_LIST) end]
+set clock_fixes 0
+foreach round {1 2 3} {
+  set nets [dict create]
+  foreach pin [eco_slow_clock_pins] {
+    set net [$pin net]
+    dict set nets [get_full_name $net] $net
+  }
+  if {[dict size $nets] == 0} {
+    break
+  }
+  dict for {name net} $nets {
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "eco: clock slew: net $name has [llength $driver] drivers, left alone"
+      continue
+    }
+    set inst [$driver instance]
+    set master [get_property $inst ref_name]
+    if {[regexp {^(sg13g2_buf_)([0-9]+)$} $master -> family size] && $size < 16} {
+      set bigger $family[expr {$size * 2}]
+      puts "eco: clock slew: [get_full_name $inst] $master -> $bigger"
+      replace_cell $inst $bigger
+    } elseif {![string match sg13g2_buf_* $master]} {
+      set loads [get_pins -of_objects $net -filter "direction==input"]
+      puts "eco: clock slew: $strongest after [get_full_name $inst] ($master) for [llength $loads] loads"
+      insert_buffer -buffer_cell $strongest -load_pins $loads \
+        -buffer_name eco_clock_buffer_$clock_fixes -net_name eco_clock_net_$clock_fixes
+    } else {
+      puts "eco: clock slew: [get_full_name $inst] is already $master"
+      continue
+    }
+    incr clock_fixes
+  }
+}
+puts "eco: clock slew fixes: $clock_fixes; pins still over [format %.0f [expr {$::eco_clock_slew_target * 1000}]] ps at typical: [llength [eco_slow_clock_pins]]"
+
+# setup, then hold
+repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Only new and resized cells move: the rest is locked for the legalizer.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# The router reuses old wires as they are, so every net of a new, moved, resized or removed
-# cell loses its wire and is routed again.
+# The router reuses old wires as they are, so the nets of a new, moved, resized or removed
+# cell, and every net that a kept cell's pin joined or left, lose their wires and are
+# routed again.
 set touched {}
+set changed 0
 foreach inst [$block getInsts] {
+  set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName] \
     [lmap term [$inst getITerms] {expr {[$term getNet] eq "NULL" ? "" : [[$term getNet] getName]}}]]
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+  if {![dict exists $before $name]} {
     lappend touched {*}[lindex $now 2]
-    if {[dict exists $before $name]} {
-      lappend touched {*}[lindex [dict get $before $name] 2]
+    incr changed
+  } elseif {[lrange [dict get $before $name] 0 1] ne [lrange $now 0 1]} {
+    lappend touched {*}[lindex $now 2] {*}[lindex [dict get $before $name] 2]
+    incr changed
+  } else {
+    foreach old [lindex [dict get $before $name] 2] new [lindex $now 2] {
+      if {$old ne $new} {
+        lappend touched $old $new
+      }
     }
   }
   dict unset before $name
 }
 dict for {name record} $before {
   lappend touched {*}[lindex $record 2]
+  incr changed
 }
+set rerouted 0
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
+puts "eco: $changed cells new, moved, resized or removed; $rerouted nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
+check_placement -verbose
 
-write_db $::env(RESULTS_DIR)/6_eco.odb
-write_verilog $::env(RESULTS_DIR)/6_eco.v
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+eco_report "after the round (changed nets as the resizer estimated them)"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -2,8 +2,15 @@ set results $::env(RESULTS)
 if {[info exists ::env(ODB)]} {
   set odb $::env(ODB)
 } else {
+  # the final block after the ECO round first, then the flow's latest stage
+  set candidates {}
+  if {[info exists ::env(FINAL)]} {
+    lappend candidates $::env(FINAL)/6_final.odb
+  }
   foreach stage {6_final 5_route 4_cts 3_place} {
-    set odb $results/$stage.odb
+    lappend candidates $results/$stage.odb
+  }
+  foreach odb $candidates {
     if {[file exists $odb]} {
       break
     }

@@ -2,14 +2,16 @@ include = "signoff/fec_decoder.limits.toml"
 design = "design.json"
 patience = 4
 
-# the flow's work folder, as make's BUILD
+# the flow's work folder, as make's BUILD, and the flow variant of the final block: eco, the
+# routed block after the ECO round; base, the routed block before it
 [vars]
 build = "build/flow"
+variant = "eco"
 
 [files]
 synth = "$build/results/ihp-sg13g2/fec_decoder/base/1_2_yosys.v"
-odb = "$build/results/ihp-sg13g2/fec_decoder/base/6_final.odb"
-gds = "$build/results/ihp-sg13g2/fec_decoder/base/6_final.gds"
+odb = "$build/results/ihp-sg13g2/fec_decoder/$variant/6_final.odb"
+gds = "$build/results/ihp-sg13g2/fec_decoder/$variant/6_final.gds"
 
 # one SDC serves both modes; sign-off sets SIGNOFF_MODE
 [[mode]]
