@@ -3,9 +3,11 @@
 # repair steps leave alone. The loads are split here by location among new tie cells of at
 # most eight loads each, the Liberty fanout limit.
 #
-# SRAM inputs are ordered by the pins' own places, not the macro's origin, and share a tie
-# in groups of at most four: in flow3, ties that served eight BIST mask pins spread along a
-# bank's edge left 0.51 ns of slew at the fast corner, against the SRAM's limit of 0.38.
+# SRAM inputs are grouped by macro, in order along the macro's edge, and share a tie in
+# groups of at most four. In flow3, ties that served eight BIST mask pins spread along a
+# bank's edge left 0.51 ns of slew at the fast corner, against the SRAM's limit of 0.38;
+# in flow4, whose bands of 30 um ran across the whole core, a group could join the last
+# pins of one macro with the first of another (tie nets of up to 0.46 pF).
 set block [ord::get_db_block]
 set tie_fanout 8
 set macro_tie_fanout 4
@@ -36,32 +38,34 @@ foreach tie $shared_ties {
   set master [[$driver getInst] getMaster]
   set output [[$driver getMTerm] getName]
 
-  # loads in bands of 30 um, west to east and back, so that neighbours share a tie; cell
-  # pins and macro pins apart
+  # register pins in bands of 30 um, west to east and back, so that neighbours share a tie
   set groups {}
-  foreach kind {cell macro} {
-    set ordered {}
-    foreach pin $loads {
-      set is_macro [[[$pin getInst] getMaster] isBlock]
-      if {$is_macro != ($kind eq "macro")} {
-        continue
-      }
-      lassign [[$pin getInst] getLocation] x y
-      if {$is_macro} {
-        lassign [$pin getAvgXY] found pin_x pin_y
-        if {$found} {
-          set x $pin_x
-          set y $pin_y
-        }
-      }
-      set band [expr {$y / $band_height}]
-      lappend ordered [list $band [expr {$band % 2 ? -$x : $x}] $x $y $pin]
+  set ordered {}
+  set by_macro [dict create]
+  foreach pin $loads {
+    set inst [$pin getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lassign [$pin getAvgXY] found x y
+      dict lappend by_macro [$inst getName] [list $x $y $pin]
+      continue
     }
-    set ordered [lsort -integer -index 1 $ordered]
-    set ordered [lsort -integer -index 0 $ordered]
-    set fanout [expr {$kind eq "macro" ? $macro_tie_fanout : $tie_fanout}]
-    for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
-      lappend groups [lrange $ordered $first [expr {$first + $fanout - 1}]]
+    lassign [$inst getLocation] x y
+    set band [expr {$y / $band_height}]
+    lappend ordered [list $band [expr {$band % 2 ? -$x : $x}] $x $y $pin]
+  }
+  set ordered [lsort -integer -index 1 $ordered]
+  set ordered [lsort -integer -index 0 $ordered]
+  for {set first 0} {$first < [llength $ordered]} {incr first $tie_fanout} {
+    lappend groups [lrange $ordered $first [expr {$first + $tie_fanout - 1}]]
+  }
+  # SRAM pins macro by macro, along the edge
+  dict for {macro pins} $by_macro {
+    set pins [lsort -integer -index 1 $pins]
+    set pins [lsort -integer -index 0 $pins]
+    for {set first 0} {$first < [llength $pins]} {incr first $macro_tie_fanout} {
+      lappend groups [lmap pin [lrange $pins $first [expr {$first + $macro_tie_fanout - 1}]] {
+        linsert $pin 0 - -
+      }]
     }
   }
 
