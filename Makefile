@@ -127,7 +127,7 @@ $(STAMPS)/eco.done: $(STAMPS)/route_signoff.done $(STAMPS)/eco.sha
 	cp $(RESULTS)/6_final.odb $(FINAL)/6_0_route.odb
 	cp $(RESULTS)/6_final.sdc $(FINAL)/6_0_route.sdc
 	ECO_SPEF_DIR=$(WORK)/signoff_route/parasitics ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(ORFS) FLOW_VARIANT=eco CORNERS="slow fast typ" \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PORT_BUFFER=sg13g2_buf_4 $(ORFS) FLOW_VARIANT=eco CORNERS="slow fast typ" \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	test -s $(FINAL)/6_1_fill.odb
 	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc

@@ -120,6 +120,31 @@ foreach round {1 2 3} {
 }
 puts "eco: clock slew fixes: $clock_fixes; pins still over [format %.0f [expr {$::eco_clock_slew_target * 1000}]] ps at typical: [llength [eco_slow_clock_pins]]"
 
+# Every input port but the clocks meets a buffer before any logic (sign-off's port_buffers).
+# The repair at global route may take a port's buffer away: flow4 lost the one of
+# scan_in[0].
+set port_fixes 0
+foreach port [get_ports -filter "direction==input"] {
+  set name [get_full_name $port]
+  if {[string match clk_* $name]} {
+    continue
+  }
+  set net [get_nets -quiet $name]
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  # an unread port (the reserved APB bits) has nothing to buffer
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1
+      && [regexp {^sg13g2_(buf|dlygate)} [get_property [[lindex $loads 0] instance] ref_name]]} {
+    continue
+  }
+  puts "eco: port $name meets [llength $loads] pins without a buffer"
+  insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net $net -buffer_name eco_port_buffer_$port_fixes
+  incr port_fixes
+}
+puts "eco: port buffers added: $port_fixes"
+
 # setup, then hold
 repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
