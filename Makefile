@@ -60,7 +60,7 @@ $(eval $(call stamp,place,$(PLACE_INPUTS),$(GPL_TIMING_DRIVEN),placement))
 $(eval $(call stamp,repair,$(REPAIR_INPUTS),,placement))
 $(eval $(call stamp,cts,$(CTS_INPUTS),,clock tree))
 $(eval $(call stamp,route,,,routing))
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_ties.tcl,$(ECO_CLOCK_SLEW_MARGIN) $(ECO_SETUP_MARGIN),))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_ties.tcl flow/eco_clock_slew.tcl,$(ECO_CLOCK_SLEW_MARGIN) $(ECO_SETUP_MARGIN),))
 
 # synthesis
 synth: $(STAMPS)/synth.done

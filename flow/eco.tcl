@@ -44,8 +44,6 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-set ::eco_clock_slew_limit 0.150
-set ::eco_clock_slew_target [expr {$::eco_clock_slew_limit - $::env(ECO_CLOCK_SLEW_MARGIN)}]
 set ::eco_setup_margin $::env(ECO_SETUP_MARGIN)
 
 proc eco_report {title} {
@@ -56,23 +54,6 @@ proc eco_report {title} {
   report_check_types -max_slew -max_capacitance -violators -format slack_only
 }
 
-# register clock pins whose slew at the typical corner is over the target (ns)
-proc eco_slow_clock_pins {} {
-  set scenes [list [sta::find_scene typ]]
-  set pins {}
-  foreach pin [all_registers -clock_pins] {
-    foreach vertex [$pin vertices] {
-      foreach edge {rise fall} {
-        if {[$vertex slew_scenes_string $edge $scenes max 0 4] > $::eco_clock_slew_target} {
-          lappend pins $pin
-          break
-        }
-      }
-    }
-  }
-  return [lsort -unique $pins]
-}
-
 eco_report "before the round (the tie groups already changed)"
 
 remove_fillers
@@ -81,44 +62,7 @@ global_route -start_incremental
 # slew and capacitance first, with the flow's margins
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 
-# clock slew: each clock net that feeds a pin over the target gets a stronger driver, or,
-# where none is stronger, a buffer of the tree's largest kind in front of its loads
-set strongest [lindex $::env(CTS_BUF_LIST) end]
-set clock_fixes 0
-foreach round {1 2 3} {
-  set nets [dict create]
-  foreach pin [eco_slow_clock_pins] {
-    set net [$pin net]
-    dict set nets [get_full_name $net] $net
-  }
-  if {[dict size $nets] == 0} {
-    break
-  }
-  dict for {name net} $nets {
-    set driver [get_pins -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1} {
-      puts "eco: clock slew: net $name has [llength $driver] drivers, left alone"
-      continue
-    }
-    set inst [$driver instance]
-    set master [get_property $inst ref_name]
-    if {[regexp {^(sg13g2_buf_)([0-9]+)$} $master -> family size] && $size < 16} {
-      set bigger $family[expr {$size * 2}]
-      puts "eco: clock slew: [get_full_name $inst] $master -> $bigger"
-      replace_cell $inst $bigger
-    } elseif {![string match sg13g2_buf_* $master]} {
-      set loads [get_pins -of_objects $net -filter "direction==input"]
-      puts "eco: clock slew: $strongest after [get_full_name $inst] ($master) for [llength $loads] loads"
-      insert_buffer -buffer_cell $strongest -load_pins $loads \
-        -buffer_name eco_clock_buffer_$clock_fixes -net_name eco_clock_net_$clock_fixes
-    } else {
-      puts "eco: clock slew: [get_full_name $inst] is already $master"
-      continue
-    }
-    incr clock_fixes
-  }
-}
-puts "eco: clock slew fixes: $clock_fixes; pins still over [format %.0f [expr {$::eco_clock_slew_target * 1000}]] ps at typical: [llength [eco_slow_clock_pins]]"
+source [file join [file dirname [info script]] eco_clock_slew.tcl]
 
 # Every input port but the clocks meets a buffer before any logic (sign-off's port_buffers).
 # The repair at global route may take a port's buffer away: flow4 lost the one of
@@ -135,11 +79,16 @@ foreach port [get_ports -filter "direction==input"] {
   if {[llength $loads] == 0} {
     continue
   }
-  if {[llength $loads] == 1
-      && [regexp {^sg13g2_(buf|dlygate)} [get_property [[lindex $loads 0] instance] ref_name]]} {
+  set unbuffered 0
+  foreach load $loads {
+    if {![regexp {^sg13g2_(buf|dlygate)} [get_property [$load instance] ref_name]]} {
+      incr unbuffered
+    }
+  }
+  if {$unbuffered == 0} {
     continue
   }
-  puts "eco: port $name meets [llength $loads] pins without a buffer"
+  puts "eco: port $name meets $unbuffered of its [llength $loads] pins without a buffer"
   insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net $net -buffer_name eco_port_buffer_$port_fixes
   incr port_fixes
 }
