@@ -25,6 +25,10 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
+  # filler cells are taken out and put back around the round, and carry no net
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] \
     [lmap term [$inst getITerms] {expr {[$term getNet] eq "NULL" ? "" : [[$term getNet] getName]}}] \
     [$inst getPlacementStatus]]
@@ -120,6 +124,9 @@ check_placement -verbose
 set touched {}
 set changed 0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName] \
     [lmap term [$inst getITerms] {expr {[$term getNet] eq "NULL" ? "" : [[$term getNet] getName]}}]]
