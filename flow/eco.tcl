@@ -93,7 +93,7 @@ foreach port [get_ports -filter "direction==input"] {
     continue
   }
   puts "eco: port $name meets $unbuffered of its [llength $loads] pins without a buffer"
-  insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net $net -buffer_name eco_port_buffer_$port_fixes
+  insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net $net -buffer_name $::env(FLOW_VARIANT)_port_buffer_$port_fixes
   incr port_fixes
 }
 puts "eco: port buffers added: $port_fixes"

@@ -64,7 +64,8 @@ foreach round {1 2 3} {
       set y [expr {double($sum_y) / [llength $pins] / $dbu}]
       puts "eco: clock slew: $strongest at ([format %.1f $x], [format %.1f $y]) for [llength $pins] pins of $name ($master)"
       insert_buffer -buffer_cell $strongest -load_pins $pins -location [list $x $y] \
-        -buffer_name eco_clock_buffer_$clock_fixes -net_name eco_clock_net_$clock_fixes
+        -buffer_name $::env(FLOW_VARIANT)_clock_buffer_$clock_fixes \
+        -net_name $::env(FLOW_VARIANT)_clock_net_$clock_fixes
     }
     incr clock_fixes
   }

@@ -5,12 +5,12 @@
 # first of another: on flow4's clock-tree database, tie nets of 0.42 to 0.46 pF reached
 # from one bank to another, with 1.06 ns of slew at the fast corner against the SRAM's
 # 0.38. Here each tie net that feeds SRAM pins of more than one macro, or pins farther than
-# 60 um from its tie, gives up its SRAM pins; these are then grouped by macro, in order
+# 150 um from its tie, gives up its SRAM pins; these are then grouped by macro, in order
 # along the macro's edge, at most four to a new tie cell placed at the group's pins (the
 # legalizer moves it out of the macro's halo). A tie left without loads is removed.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set eco_tie_reach [expr {60 * $dbu}]
+set eco_tie_reach [expr {150 * $dbu}]
 set eco_tie_fanout 4
 
 set regroup {}
@@ -49,6 +49,7 @@ foreach net [$block getNets] {
 }
 
 set eco_tie_cells 0
+set eco_tie_index 0
 set eco_ties_removed 0
 set eco_tie_pins 0
 foreach entry $regroup {
@@ -67,8 +68,13 @@ foreach entry $regroup {
     for {set first 0} {$first < [llength $pins]} {incr first $eco_tie_fanout} {
       set group [lrange $pins $first [expr {$first + $eco_tie_fanout - 1}]]
       incr eco_tie_cells
-      set cell [odb::dbInst_create $block $master "eco_tie_cell_$eco_tie_cells"]
-      set group_net [odb::dbNet_create $block "eco_tie_net_$eco_tie_cells"]
+      # names that an earlier round left are skipped
+      while {[$block findInst "eco_tie_cell_$eco_tie_index"] ne "NULL"
+             || [$block findNet "eco_tie_net_$eco_tie_index"] ne "NULL"} {
+        incr eco_tie_index
+      }
+      set cell [odb::dbInst_create $block $master "eco_tie_cell_$eco_tie_index"]
+      set group_net [odb::dbNet_create $block "eco_tie_net_$eco_tie_index"]
       [$cell findITerm $output] connect $group_net
       set sum_x 0
       set sum_y 0
