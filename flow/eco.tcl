@@ -9,7 +9,8 @@
 # (flow/parasitics.tcl).
 #
 # The round first gives SRAM inputs on tie cells ties of their own (flow/eco_ties.tcl), then
-# repairs slew and capacitance, the clock slew at the register pins (sign-off's
+# repairs slew and capacitance (repair_design, then flow/eco_limits.tcl for what the
+# extraction still finds over a limit), the clock slew at the register pins (sign-off's
 # limit of 150 ps at the typical corner), then setup and hold against the flow's
 # constraints, which leave scan free so that shift paths get hold repair too. Cells that
 # the round does not touch stay where they are; every net of a new, moved, resized or
@@ -65,6 +66,7 @@ global_route -start_incremental
 
 # slew and capacitance first, with the flow's margins
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+source [file join [file dirname [info script]] eco_limits.tcl]
 
 source [file join [file dirname [info script]] eco_clock_slew.tcl]
 
