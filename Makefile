@@ -17,10 +17,10 @@ RESULTS := $(WORK)/results/ihp-sg13g2/fec_decoder/base
 REPORTS := $(WORK)/reports/ihp-sg13g2/fec_decoder/base
 LOGS := $(WORK)/logs/ihp-sg13g2/fec_decoder/base
 STAMPS := $(WORK)/stamps
-# the final block: the routed block after the ECO round (stage eco)
-FINAL := $(WORK)/results/ihp-sg13g2/fec_decoder/eco
-FINAL_LOGS := $(WORK)/logs/ihp-sg13g2/fec_decoder/eco
-FINAL_REPORTS := $(WORK)/reports/ihp-sg13g2/fec_decoder/eco
+# the final block: the routed block after the second ECO round (stage eco)
+FINAL := $(WORK)/results/ihp-sg13g2/fec_decoder/eco2
+FINAL_LOGS := $(WORK)/logs/ihp-sg13g2/fec_decoder/eco2
+FINAL_REPORTS := $(WORK)/reports/ihp-sg13g2/fec_decoder/eco2
 # the ECO round's margins below sign-off's clock slew limit and above zero setup slack (ns)
 ECO_CLOCK_SLEW_MARGIN ?= 0.015
 ECO_SETUP_MARGIN ?= 0.05
@@ -60,7 +60,7 @@ $(eval $(call stamp,place,$(PLACE_INPUTS),$(GPL_TIMING_DRIVEN),placement))
 $(eval $(call stamp,repair,$(REPAIR_INPUTS),,placement))
 $(eval $(call stamp,cts,$(CTS_INPUTS),,clock tree))
 $(eval $(call stamp,route,,,routing))
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_ties.tcl flow/eco_clock_slew.tcl,$(ECO_CLOCK_SLEW_MARGIN) $(ECO_SETUP_MARGIN),))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_ties.tcl flow/eco_clock_slew.tcl flow/eco_limits.tcl,$(ECO_CLOCK_SLEW_MARGIN) $(ECO_SETUP_MARGIN),))
 
 # synthesis
 synth: $(STAMPS)/synth.done
@@ -111,29 +111,40 @@ $(STAMPS)/gds.done: $(STAMPS)/route.done
 	$(ORFS) do-gds
 	touch $@
 
-# timing ECO on the routed database
-# Sign-off's extraction of the routed block (the base variant) gives the round its
-# parasitics; the same run records the routed block's timing before the round.
-$(STAMPS)/route_signoff.done: $(STAMPS)/gds.done
-	signoff run signoff/fec_decoder.toml -D build=$(BUILD) -D variant=base -j $(NUM_CORES) \
-	  --only parasitics,slack,electrical,clocks --out $(WORK)/signoff_route > $(WORK)/signoff_route.log 2>&1 || true
-	tail -40 $(WORK)/signoff_route.log
-	ls $(WORK)/signoff_route/parasitics/*.spef
-	touch $@
+# timing ECO on the routed database, in two rounds
+# Each round starts from sign-off's own extraction of the block before it (parasitics, with
+# slack, electrical and clocks, which record that block's state), and writes a flow variant:
+# eco from the routed block (base), eco2 from eco. A single round on flow4 left 5 setup
+# endpoints and 8 capacitance pins: nets that the round changed are estimated, not extracted.
+# OpenROAD reads a script as it runs it, so each round runs a copy of the ECO scripts.
+# $(1) round's variant, $(2) the variant before it, $(3) the stamp before it
+define eco_round
+$(STAMPS)/$(1)_signoff.done: $(3)
+	signoff run signoff/fec_decoder.toml -D build=$(BUILD) -D variant=$(2) -j $(NUM_CORES) \
+	  --only parasitics,slack,electrical,clocks --out $(WORK)/signoff_$(2) > $(WORK)/signoff_$(2).log 2>&1 || true
+	tail -40 $(WORK)/signoff_$(2).log
+	ls $(WORK)/signoff_$(2)/parasitics/*.spef
+	touch $$@
 
-eco: $(STAMPS)/eco.done
-$(STAMPS)/eco.done: $(STAMPS)/route_signoff.done $(STAMPS)/eco.sha
-	mkdir -p $(FINAL)
-	cp $(RESULTS)/6_final.odb $(FINAL)/6_0_route.odb
-	cp $(RESULTS)/6_final.sdc $(FINAL)/6_0_route.sdc
-	ECO_SPEF_DIR=$(WORK)/signoff_route/parasitics ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PORT_BUFFER=sg13g2_buf_4 $(ORFS) FLOW_VARIANT=eco CORNERS="slow fast typ" \
-	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	test -s $(FINAL)/6_1_fill.odb
-	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report
-	$(ORFS) FLOW_VARIANT=eco do-gds
-	touch $@
+$(STAMPS)/$(1).done: $(STAMPS)/$(1)_signoff.done $(STAMPS)/eco.sha
+	rm -rf $(WORK)/results/ihp-sg13g2/fec_decoder/$(1) $(WORK)/eco_scripts_$(1)
+	mkdir -p $(WORK)/results/ihp-sg13g2/fec_decoder/$(1) $(WORK)/eco_scripts_$(1)
+	cp flow/eco.tcl flow/eco_ties.tcl flow/eco_clock_slew.tcl flow/eco_limits.tcl $(WORK)/eco_scripts_$(1)/
+	cp $(WORK)/results/ihp-sg13g2/fec_decoder/$(2)/6_final.odb $(WORK)/results/ihp-sg13g2/fec_decoder/$(1)/6_0_route.odb
+	cp $(WORK)/results/ihp-sg13g2/fec_decoder/$(2)/6_final.sdc $(WORK)/results/ihp-sg13g2/fec_decoder/$(1)/6_0_route.sdc
+	ECO_SPEF_DIR=$(WORK)/signoff_$(2)/parasitics ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PORT_BUFFER=sg13g2_buf_4 $(ORFS) FLOW_VARIANT=$(1) CORNERS="slow fast typ" \
+	  run RUN_SCRIPT=$(WORK)/eco_scripts_$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	test -s $(WORK)/results/ihp-sg13g2/fec_decoder/$(1)/6_1_fill.odb
+	cp $(WORK)/results/ihp-sg13g2/fec_decoder/$(1)/6_1_fill.sdc $(WORK)/results/ihp-sg13g2/fec_decoder/$(1)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(1) do-6_report
+	$(ORFS) FLOW_VARIANT=$(1) do-gds
+	touch $$@
+endef
+$(eval $(call eco_round,eco,base,$(STAMPS)/gds.done))
+$(eval $(call eco_round,eco2,eco,$(STAMPS)/eco.done))
+
+eco: $(STAMPS)/eco2.done
 
 # checks
 ci-flow: $(STAMPS)/legal.done
@@ -150,7 +161,7 @@ loop-report: $(STAMPS)/place.done
 
 # sign-off and the project's own checks on the routed block
 # Every step runs even when one before it fails, so that one pass shows every miss.
-signoff: $(STAMPS)/eco.done
+signoff: $(STAMPS)/eco2.done
 	@status=0; \
 	signoff run signoff/fec_decoder.toml -D build=$(BUILD) -j $(NUM_CORES) --out $(WORK)/signoff || status=1; \
 	for check in views loop-report scan-shift reset-x targets; do \
@@ -158,26 +169,27 @@ signoff: $(STAMPS)/eco.done
 	done; \
 	exit $$status
 
-scan-shift: $(STAMPS)/eco.done
+scan-shift: $(STAMPS)/eco2.done
 	SCAN_DIR=$(WORK)/scan_shift tb/scan/run_scan.sh $(FINAL)/6_final.v $(REPORTS)/scan_chains.txt
 
 reset-x:
 	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh
 
-targets: $(STAMPS)/eco.done
-	ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef $(OPENROAD) scripts/measure_targets.tcl \
+targets: $(STAMPS)/eco2.done
+	ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef START_ODB=$(RESULTS)/3_1_place_gp_skip_io.odb \
+	  $(OPENROAD) scripts/measure_targets.tcl \
 	  -log $(FINAL_LOGS)/measure_targets.log < /dev/null
 
 # The project's own checks on planted faults: each must fail, so each of these passes only
 # when its check caught the fault.
-bad-inputs: $(STAMPS)/eco.done
+bad-inputs: $(STAMPS)/eco2.done
 	SCAN_DIR=$(WORK)/scan_shift tb/scan/run_scan.sh --bad $(FINAL)/6_final.v $(REPORTS)/scan_chains.txt
 	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh --bad
 	ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/measure_targets_bad.tcl -log $(FINAL_LOGS)/measure_targets_bad.log < /dev/null
 
 # hand-off views: layout, abstract, timing models by corner, netlist, parasitics, constraints
 VIEWS := $(WORK)/views
-views: $(STAMPS)/eco.done
+views: $(STAMPS)/eco2.done
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
 	  VIEW_CORNER=$$corner VIEWS=$(VIEWS) ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef \
@@ -192,7 +204,7 @@ picture: $(STAMPS)/place.done
 	ODB=$(RESULTS)/3_place.odb DEF=$(RESULTS)/3_place.def $(OPENROAD) scripts/picture.tcl < /dev/null
 	$(PYTHON_EXE) scripts/picture.py $(RESULTS)/3_place.def $(REPORTS)/3_place.png
 
-picture-routed: $(STAMPS)/eco.done
+picture-routed: $(STAMPS)/eco2.done
 	$(PYTHON_EXE) scripts/picture.py $(FINAL)/6_final.def $(FINAL_REPORTS)/6_final.png 1600 routed
 
 # hooks for the testbench and the test cases

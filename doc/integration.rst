@@ -13,8 +13,9 @@ README and the run records.
 Hand-off views
 --------------
 
-``make views`` writes the views from the routed database into ``views/`` of the flow's work
-folder (``build/flow/views/`` by default). Each timing model is written in a session with only
+``make views`` writes the views from the final block, the routed database after the ECO
+round (``make eco``, the flow variant ``eco``), into ``views/`` of the flow's work folder
+(``build/flow/views/`` by default). Each timing model is written in a session with only
 its own corner loaded, from the functional constraints without the input driving cell, which
 the model would otherwise count into every arc from an input.
 

@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the full design. Placed runs are timed by ``scripts/placed_timing.tcl``
 at the slow corner (1.08 V, 125 C) with 5% derates, 0.22 ns setup uncertainty and ideal
-clocks. Hold is not repaired before the clock tree, so its figure is informative. No run has
-been routed, so overflow is the global placer's estimate and no DRC count exists yet.
+clocks. Hold is not repaired before the clock tree, so its figure is informative. Before
+route1, overflow is the global placer's estimate.
 
 ========== ======= =========== ========= =========== =========== ============== ===== ============ ============================
 Run        Commit  Stage       WNS (ns)  TNS (ns)    Hold (ns)   Placer         DRC   Cell area    Die (um)
@@ -19,6 +19,11 @@ route1     82d51bd global rt.  n/a       n/a         n/a         16 (GRT)       
 flow2      ec027dd clock tree  -0.011    n/a         +0.050      0 (GRT)        none  1,540,533    2235.84 x 1719.90
 flow3      d7c436b clock tree  -0.011    n/a         +0.050      0 (GRT)        none  1,540,533    2235.84 x 1719.90
 flow3      d7c436b routed      -1.356    -29.86      -0.090      0 (GRT)        0     1,540,533    2235.84 x 1719.90
+flow4      3ab4113 clock tree  -0.064    n/a         +0.048      0 (GRT)        none  1,540,533    2235.84 x 1719.90
+flow4      3ab4113 routed      -1.032    -93.12      -0.114      0 (GRT)        0     1,540,533    2235.84 x 1719.90
+flow4      906f11d ECO round 1 -0.099    -0.24       +0.040      0 (GRT)        0     1,540,533    2235.84 x 1719.90
+flow4      36cf576 ECO round 2 -0.079    -0.15       +0.047      0 (GRT)        0     1,540,533    2235.84 x 1719.90
+flow5      906f11d ECO round 1 -0.276    -2.39       -0.016      0 (GRT)        0     1,540,533    2235.84 x 1719.90
 ========== ======= =========== ========= =========== =========== ============== ===== ============ ============================
 
 The routed row is signoff's timing with extracted parasitics (slow corner for setup, the
@@ -28,4 +33,5 @@ run used the working tree just before commit ad1b858, with the same decoders. Fr
 the overflow column gives global routing's overflow. Flow2 and flow3 carry the frozen RTL
 (545956d); the commit is that of the flow. Records: :doc:`first_placements` (first, noabc,
 td), :doc:`place_run1` (run1, cts1), :doc:`route1`, :doc:`cts_trials` and :doc:`flow3`
-(flow2, flow3).
+(flow2, flow3) and :doc:`flow4` (flow4, flow5). Flow4's rows after routing are sign-off's timing; the ECO
+rounds are stages on the routed database, with the commit of their scripts.

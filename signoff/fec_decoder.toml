@@ -2,11 +2,11 @@ include = "signoff/fec_decoder.limits.toml"
 design = "design.json"
 patience = 4
 
-# the flow's work folder, as make's BUILD, and the flow variant of the final block: eco, the
-# routed block after the ECO round; base, the routed block before it
+# the flow's work folder, as make's BUILD, and the flow variant of the final block: eco2, the
+# routed block after the second ECO round; eco after the first; base, the routed block before them
 [vars]
 build = "build/flow"
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "$build/results/ihp-sg13g2/fec_decoder/base/1_2_yosys.v"

@@ -2,30 +2,30 @@
 
 `fec_decoder` is the CCSDS telemetry decoder of a ground-receiver chip, for the turbo code (k=1784, rate 1/2) and the AR4JA LDPC codes (k=1024, rates 1/2, 2/3 and 4/5). It is a hard macro on IHP SG13G2 with a 137.5 MHz core clock and seven SRAM macros, planned at about 32,000 placed cells.
 
-![Routed layout of flow3, the frozen RTL](runs/route_flow3.png)
+![Routed layout of flow4 after its second ECO round](runs/route_flow4.png)
 
-The block is not signed off. The RTL is frozen (commit 545956d) and passes its testbench bit-exact on every code with both throughput goals met. The outline is fixed at 2235.84 x 1719.90 um. Flow3 routed the frozen design with no DRC or antenna violation and wrote its GDS and hand-off views. Sign-off on it passes LVS, routing, antennas, the grid, static drop, power, equivalence, gate-level simulation, crossings and the constraints, and fails on setup, slew and clock slew from long nets that still need a repair round on the routed database. The RTL comparison is open and the DRC deck had not finished when this state was recorded (`runs/flow3.rst`). Open items are in `signoff/pending`.
+The block is not signed off. The RTL is frozen (commit 545956d) and passes its testbench bit-exact on every code with both throughput goals met. The outline is fixed at 2235.84 x 1719.90 um. Flow4 rebuilt the frozen design from an empty work folder to GDS in 1 h 25 min, and two ECO rounds on the routed database, each against sign-off's own extraction, took its sign-off timing from -1.032 ns of setup and -0.114 ns of hold to -0.079 ns of setup on 4 endpoints and +0.047 ns of hold, and cleared every slew, capacitance and clock-slew miss. On the final block (flow4, second round) sign-off passes placement, routing, antennas, the grid, static drop, power, equivalence, crossings, macros, clocks, the electrical limits and the constraints; the whole run on the first round also passed LVS, gate-level simulation, the bench, coverage and mutants. Open: setup by 0.079 ns, the RTL comparison, and a whole sign-off run to a verdict, since this session's was killed for memory before DRC reported (`runs/flow4.rst`). Open items are in `signoff/pending`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 137.5 MHz at slow, 1.08 V, 125 C with OCV; hold also at fast | routed, extracted: setup -1.356 ns at slow (112 endpoints, unbuffered long nets), hold -0.090 ns at slow and -0.061 ns at fast; not met | flow3, signoff |
-| APB clock | 50 MHz, asynchronous to the core | in the same sign-off timing | flow3, signoff |
+| Core clock | 137.5 MHz at slow, 1.08 V, 125 C with OCV; hold also at fast | routed, extracted, after two ECO rounds: setup -0.079 ns at slow (4 endpoints), hold +0.047 ns (fast); not met | flow4 eco2, signoff |
+| APB clock | 50 MHz, asynchronous to the core | in the same sign-off timing | flow4 eco2, signoff |
 | Clock uncertainty | setup 220 ps, hold 50 ps | applied in every timing run | all |
-| Port budgets | symbols 2.9 ns, decoded stream 3.3 ns, APB 10 ns | signoff `sdc` and `constrained`: pass | flow3, signoff |
-| Modes | functional, and scan shift at 25 MHz | both timed by signoff from the one SDC | flow3, signoff |
-| Scan and clock gating | full scan, clock gating | 8 chains, 12,861 of 12,861 flops, each traced and shifted through the routed netlist by `tb/scan/run_scan.sh`: pass; 218 clock gates | flow3 |
-| Clock tree | one tree a clock, fanout 8, SRAM clocks balanced against their capture registers | clk_core insertion 3.44 to 4.48 ns and skew 1.044 ns at slow (0.551 ns at fast); SRAM clocks 0.30 ns before to 0.46 ns after their capture registers; clock slew 254 ps at 16 pins against 150 | flow3, extracted |
-| Outline | 1.3:1, 56% starting utilization, fixed at RTL freeze | 2235.84 x 1719.90 um die, core 2215.68 x 1697.22 um, 55.96%; frozen | flow3 |
-| Pin edges | symbols west, decoded data east, APB and scan north | `scripts/measure_targets.tcl` on the routed block: pass | flow3 |
-| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5 | flow3 |
-| Static IR drop | 3% per rail | signoff `ir`: pass (the flow's own estimate 0.30% on VDD, 0.17% on VSS) | flow3, signoff |
-| Placed cells | about 32,000 | 115,207 after the clock tree (94,704 logic cells in the synthesized netlist) | flow3 |
+| Port budgets | symbols 2.9 ns, decoded stream 3.3 ns, APB 10 ns | signoff `sdc` and `constrained`: pass; port skew 0.264 ns against 0.5 | flow4 eco2, signoff |
+| Modes | functional, and scan shift at 25 MHz | both timed by signoff from the one SDC | flow4 eco2, signoff |
+| Scan and clock gating | full scan, clock gating | 8 chains, 12,861 of 12,861 flops, each traced and shifted through the final netlist by `tb/scan/run_scan.sh`: pass; 220 clock gates | flow4 eco2 |
+| Clock tree | one tree a clock, fanout 8, SRAM clocks balanced against their capture registers | clk_core insertion 3.64 to 4.73 ns and skew 1.097 ns at slow (0.498 ns at fast), extracted; clock slew 127.5 ps at most against 150 (signoff `clocks`: pass) | flow4 eco2 |
+| Outline | 1.3:1, 56% starting utilization, fixed at RTL freeze | 2235.84 x 1719.90 um die, core 2215.68 x 1697.22 um, 55.96%; frozen | flow4 |
+| Pin edges | symbols west, decoded data east, APB and scan north | `scripts/measure_targets.tcl` on the final block: pass | flow4 eco2 |
+| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5 (6,444,139 um of wire) | flow4 eco2 |
+| Static IR drop | 3% per rail | signoff `ir`: 0.086% (1.04 mV), pass | flow4 eco2, signoff |
+| Placed cells | about 32,000 | 118,253 standard cells in the final block (94,704 logic cells in the synthesized netlist) | flow4 eco2 |
 | LDPC rate 1/2, 10 iterations | 11,500 cycles a codeword | 10,429 | bench `workload`, 545956d |
 | Turbo, 8 iterations | 18,000 cycles a codeword | 17,877 (source at 20 cycles a beat; 17,169 decoder-limited) | bench `workload`, 545956d |
-| Recursion loops | positive slack at both corners | all positive on the routed block; worst turbo_backward +0.206 ns at slow | flow3 loop report |
-| Bit-exact against the model | every code and rate | 12 of 12 runs pass on the RTL and on both netlists (signoff `bench`, `gatesim`); coverage 99.0% of lines, 98.3% of branches | flow3, signoff |
+| Recursion loops | positive slack at both corners | all positive on the final block; worst turbo_recompute +0.454 ns at slow | flow4 eco2 loop report |
+| Bit-exact against the model | every code and rate | 12 of 12 runs pass on the RTL and on both netlists (signoff `bench`, `gatesim`: pass); coverage 99.0% of lines, 98.3% of branches | flow4 eco whole run (pass); coverage figures from 545956d |
 
 ## Layout of the repository
 
@@ -58,4 +58,4 @@ bash .ci/run
 
 It runs `signoff run signoff/fec_decoder.toml --only lock,design,bench,coverage,mutants`, the flow through legal placement with its checks (`make ci-flow`), `signoff run --early` on that placement (`make early`) and the floorplan and scan check with the frozen outline (`make check-floorplan`). A clean clone with an empty HOME passed it in 35 minutes while a routing run shared the machine.
 
-`make signoff` builds the block from synthesis to GDS and then runs `signoff` and the project's own checks: the hand-off views (`make views`), the loop report, the scan shift check, the four-state reset check and the target measurement. It takes several hours. `make bad-inputs` runs each of the project's own checks on a planted fault, which it must fail.
+`make signoff` builds the block from synthesis to GDS, runs the ECO stage (`make eco`), and then runs `signoff` and the project's own checks on the final block: the hand-off views (`make views`), the loop report, the scan shift check, the four-state reset check and the target measurement. The ECO stage is two rounds on the routed database (`flow/eco.tcl` with `eco_ties.tcl`, `eco_limits.tcl` and `eco_clock_slew.tcl`); each starts from `signoff`'s own extraction of the block before it (`signoff run --only parasitics,slack,electrical,clocks`) and writes a flow variant, `eco` and then `eco2`, the final block. A build to GDS takes about 1.5 hours at 12 threads, each ECO round about 45 minutes, and a whole `signoff` run well over an hour, most of it DRC; `signoff` with DRC needs about 20 GB beside a running flow. The two-round stage has not yet run from a clean checkout: flow5 ran `make signoff` from a clean clone with one round, up to `signoff`'s DRC (`runs/flow4.rst`). `make bad-inputs` runs each of the project's own checks on a planted fault, which it must fail.
