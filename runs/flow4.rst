@@ -200,7 +200,13 @@ that timer until it is routed. A third round with ``repair_timing -skip_pin_swap
 started from this block and stopped in its repair, unfinished, to give the DRC run memory.
 
 drc, lvs and gatesim on the second round ran as a run of their own
-(``--only drc,lvs,gatesim``); it was still running when this record was written.
+(``--only drc,lvs,gatesim``):
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 346 s
+   PASS  lvs          12 of 12 items passed, 1070 s
+   drc: running when this record was written
 
 Own checks on the second round (``make signoff``'s list, run by hand since flow4's ECO rounds
 ran outside make): views for slow and fast, the loop report, the scan trace and shift through

@@ -4,7 +4,7 @@
 
 ![Routed layout of flow4 after its second ECO round](runs/route_flow4.png)
 
-The block is not signed off. The RTL is frozen (commit 545956d) and passes its testbench bit-exact on every code with both throughput goals met. The outline is fixed at 2235.84 x 1719.90 um. Flow4 rebuilt the frozen design from an empty work folder to GDS in 1 h 25 min, and two ECO rounds on the routed database, each against sign-off's own extraction, took its sign-off timing from -1.032 ns of setup and -0.114 ns of hold to -0.079 ns of setup on 4 endpoints and +0.047 ns of hold, and cleared every slew, capacitance and clock-slew miss. On the final block (flow4, second round) sign-off passes placement, routing, antennas, the grid, static drop, power, equivalence, crossings, macros, clocks, the electrical limits and the constraints; the whole run on the first round also passed LVS, gate-level simulation, the bench, coverage and mutants. Open: setup by 0.079 ns, the RTL comparison, and a whole sign-off run to a verdict, since this session's was killed for memory before DRC reported (`runs/flow4.rst`). Open items are in `signoff/pending`.
+The block is not signed off. The RTL is frozen (commit 545956d) and passes its testbench bit-exact on every code with both throughput goals met. The outline is fixed at 2235.84 x 1719.90 um. Flow4 rebuilt the frozen design from an empty work folder to GDS in 1 h 25 min, and two ECO rounds on the routed database, each against sign-off's own extraction, took its sign-off timing from -1.032 ns of setup and -0.114 ns of hold to -0.079 ns of setup on 4 endpoints and +0.047 ns of hold, and cleared every slew, capacitance and clock-slew miss. On the final block (flow4, second round) sign-off passes placement, routing, antennas, LVS, the grid, static drop, power, equivalence, gate-level simulation, crossings, macros, clocks, the electrical limits and the constraints; the whole run on the first round also passed the bench, coverage and mutants. Open: setup by 0.079 ns, the RTL comparison, and a whole sign-off run to a verdict, since this session's was killed for memory before DRC reported (`runs/flow4.rst`). Open items are in `signoff/pending`.
 
 ## Targets
 
@@ -56,6 +56,6 @@ The block is not signed off. The RTL is frozen (commit 545956d) and passes its t
 bash .ci/run
 ```
 
-It runs `signoff run signoff/fec_decoder.toml --only lock,design,bench,coverage,mutants`, the flow through legal placement with its checks (`make ci-flow`), `signoff run --early` on that placement (`make early`) and the floorplan and scan check with the frozen outline (`make check-floorplan`). A clean clone with an empty HOME passed it in 35 minutes while a routing run shared the machine.
+It runs `signoff run signoff/fec_decoder.toml --only lock,design,bench,coverage,mutants`, the flow through legal placement with its checks (`make ci-flow`), `signoff run --early` on that placement (`make early`) and the floorplan and scan check with the frozen outline (`make check-floorplan`). A clean clone with an empty HOME passed it in 18 minutes (commit 5180818) while sign-off's DRC ran on the machine.
 
 `make signoff` builds the block from synthesis to GDS, runs the ECO stage (`make eco`), and then runs `signoff` and the project's own checks on the final block: the hand-off views (`make views`), the loop report, the scan shift check, the four-state reset check and the target measurement. The ECO stage is two rounds on the routed database (`flow/eco.tcl` with `eco_ties.tcl`, `eco_limits.tcl` and `eco_clock_slew.tcl`); each starts from `signoff`'s own extraction of the block before it (`signoff run --only parasitics,slack,electrical,clocks`) and writes a flow variant, `eco` and then `eco2`, the final block. A build to GDS takes about 1.5 hours at 12 threads, each ECO round about 45 minutes, and a whole `signoff` run well over an hour, most of it DRC; `signoff` with DRC needs about 20 GB beside a running flow. The two-round stage has not yet run from a clean checkout: flow5 ran `make signoff` from a clean clone with one round, up to `signoff`'s DRC (`runs/flow4.rst`). `make bad-inputs` runs each of the project's own checks on a planted fault, which it must fail.
