@@ -23,7 +23,9 @@ FINAL_LOGS := $(WORK)/logs/ihp-sg13g2/fec_decoder/eco2
 FINAL_REPORTS := $(WORK)/reports/ihp-sg13g2/fec_decoder/eco2
 # the ECO round's margins below sign-off's clock slew limit and above zero setup slack (ns)
 ECO_CLOCK_SLEW_MARGIN ?= 0.015
-ECO_SETUP_MARGIN ?= 0.05
+# The round's timer reads changed nets without parasitics (EST-0027): in flow4 its slack was
+# 0.13 to 0.15 ns better than sign-off's, so setup repair aims that far above zero.
+ECO_SETUP_MARGIN ?= 0.15
 
 # an outline fixed on the command line, as at RTL freeze
 OUTLINE_ARGS := $(if $(DIE_AREA),DIE_AREA="$(DIE_AREA)" CORE_AREA="$(CORE_AREA)")
@@ -161,9 +163,10 @@ loop-report: $(STAMPS)/place.done
 
 # sign-off and the project's own checks on the routed block
 # Every step runs even when one before it fails, so that one pass shows every miss.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff: $(STAMPS)/eco2.done
 	@status=0; \
-	signoff run signoff/fec_decoder.toml -D build=$(BUILD) -j $(NUM_CORES) --out $(WORK)/signoff || status=1; \
+	signoff run signoff/fec_decoder.toml -D build=$(BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(WORK)/signoff || status=1; \
 	for check in views loop-report scan-shift reset-x targets; do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || { echo "FAILED: $$check"; status=1; }; \
 	done; \

@@ -101,7 +101,9 @@ foreach port [get_ports -filter "direction==input"] {
 puts "eco: port buffers added: $port_fixes"
 
 # setup, then hold
-repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
+# No pin swaps: in flow4's second round they gained +0.054 ns in this timer and 0.02 ns at
+# sign-off, since a swapped pin keeps its old extracted wire here until it is routed again.
+repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Only new and resized cells move: the rest is locked for the legalizer.
