@@ -4,8 +4,8 @@
 # and typical, on a copy of the routed block (6_0_route.odb, the base variant's 6_final).
 # The parasitics are sign-off's own extraction of that block, one SPEF for each corner
 # (ECO_SPEF_DIR), so that the repair sees what sign-off judges: the flow's own extraction
-# is nominal, while sign-off times the slow corner at maximum RC. Nets that the round
-# changes are estimated from global routing, at the slow corner's scaled RC
+# is nominal, while sign-off times the slow corner at maximum RC. Nets that the timing
+# repair changes are estimated from Steiner trees, at the slow corner's scaled RC
 # (flow/parasitics.tcl).
 #
 # The round first gives SRAM inputs on tie cells ties of their own (flow/eco_ties.tcl), then
@@ -101,6 +101,13 @@ foreach port [get_ports -filter "direction==input"] {
 puts "eco: port buffers added: $port_fixes"
 
 # setup, then hold
+# The resizer estimates the nets that it changes from Steiner trees over their pins, not from
+# global routes: rebuffering walks a net's global route, and the routes of a routed block,
+# rebuilt from its guides, can miss a pin (flow4's third round stopped on RSZ-0074, "found
+# route to 1 pins, expected 2", on a net that the round had not changed, also after a fresh
+# global route; its second round had skipped another such net with RSZ-0075). The nets that
+# it does not change keep sign-off's extraction.
+est::set_parasitics_src placement
 # No pin swaps: in flow4's second round they gained +0.054 ns in this timer and 0.02 ns at
 # sign-off, since a swapped pin keeps its old extracted wire here until it is routed again.
 repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_pin_swap -verbose
