@@ -23,8 +23,9 @@ FINAL_LOGS := $(WORK)/logs/ihp-sg13g2/fec_decoder/eco2
 FINAL_REPORTS := $(WORK)/reports/ihp-sg13g2/fec_decoder/eco2
 # the ECO round's margins below sign-off's clock slew limit and above zero setup slack (ns)
 ECO_CLOCK_SLEW_MARGIN ?= 0.015
-# The round's timer reads changed nets without parasitics (EST-0027): in flow4 its slack was
-# 0.13 to 0.15 ns better than sign-off's, so setup repair aims that far above zero.
+# The round's timer estimates the nets that it changes, where sign-off reads routed wires;
+# flow4's rounds, which read those nets without any parasitics (EST-0027), were 0.13 to
+# 0.15 ns better than sign-off, so setup repair aims that far above zero.
 ECO_SETUP_MARGIN ?= 0.15
 
 # an outline fixed on the command line, as at RTL freeze

@@ -101,17 +101,25 @@ foreach port [get_ports -filter "direction==input"] {
 puts "eco: port buffers added: $port_fixes"
 
 # setup, then hold
-# The resizer estimates the nets that it changes from Steiner trees over their pins, not from
-# global routes: rebuffering walks a net's global route, and the routes of a routed block,
-# rebuilt from its guides, can miss a pin (flow4's third round stopped on RSZ-0074, "found
-# route to 1 pins, expected 2", on a net that the round had not changed, also after a fresh
-# global route; its second round had skipped another such net with RSZ-0075). The nets that
-# it does not change keep sign-off's extraction.
+# On a routed block repair_timing switches the resizer to detailed-routing parasitics. A net
+# that it then changes gets no estimate at all (EST-0027, so that flow4's rounds read 0.13 to
+# 0.15 ns better than sign-off), and rebuffering walks global routes rebuilt from the
+# block's guides, which can miss a pin: flow4's third round stopped on RSZ-0074 ("found
+# route to 1 pins, expected 2") on a net that it had not changed, also after a fresh global
+# route. During the repair the block therefore counts as unrouted, and the resizer estimates
+# the nets that it changes from Steiner trees over their pins; the nets that it does not
+# change keep sign-off's extraction.
+rename design_is_routed eco_design_is_routed
+proc design_is_routed {args} {
+  return 0
+}
 est::set_parasitics_src placement
 # No pin swaps: in flow4's second round they gained +0.054 ns in this timer and 0.02 ns at
 # sign-off, since a swapped pin keeps its old extracted wire here until it is routed again.
 repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+rename design_is_routed ""
+rename eco_design_is_routed design_is_routed
 
 # Only new and resized cells move: the rest is locked for the legalizer.
 set locked {}
