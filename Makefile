@@ -193,15 +193,20 @@ bad-inputs: $(STAMPS)/eco2.done
 
 # hand-off views: layout, abstract, timing models by corner, netlist, parasitics, constraints
 VIEWS := $(WORK)/views
+# The timing models read sign-off's own extraction of the final block at each corner (the
+# parasitics of make signoff's run), which scales the kit's single set of rules by corner.
+SIGNOFF_SPEF := $(WORK)/signoff/parasitics
 views: $(STAMPS)/eco2.done
 	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner VIEWS=$(VIEWS) ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef \
-	    $(OPENROAD) flow/views.tcl -log $(FINAL_LOGS)/views_$$corner.log < /dev/null; \
+	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  spef=$(SIGNOFF_SPEF)/$${corner#*:}.spef; \
+	  test -s $$spef || { echo "views: no sign-off extraction $$spef (make signoff runs it)"; exit 1; }; \
+	  VIEW_CORNER=$${corner%%:*} VIEWS=$(VIEWS) ODB=$(FINAL)/6_final.odb SPEF=$$spef \
+	    $(OPENROAD) flow/views.tcl -log $(FINAL_LOGS)/views_$${corner%%:*}.log < /dev/null; \
+	  cp $$spef $(VIEWS)/fec_decoder_$${corner%%:*}.spef; \
 	done
 	cp $(FINAL)/6_final.gds $(VIEWS)/fec_decoder.gds
 	cp $(FINAL)/6_final.v $(VIEWS)/fec_decoder.v
-	cp $(FINAL)/6_final.spef $(VIEWS)/fec_decoder.spef
 	cp constraints/fec_decoder.sdc $(VIEWS)/fec_decoder.sdc
 
 picture: $(STAMPS)/place.done

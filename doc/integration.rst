@@ -13,11 +13,13 @@ README and the run records.
 Hand-off views
 --------------
 
-``make views`` writes the views from the final block, the routed database after the ECO
-round (``make eco``, the flow variant ``eco``), into ``views/`` of the flow's work folder
-(``build/flow/views/`` by default). Each timing model is written in a session with only
-its own corner loaded, from the functional constraints without the input driving cell, which
-the model would otherwise count into every arc from an input.
+``make views`` writes the views from the final block, the routed database after the second
+ECO round (``make eco``, the flow variant ``eco2``), into ``views/`` of the flow's work
+folder (``build/flow/views/`` by default). Each timing model is written in a session with
+only its own corner loaded, from the functional constraints without the input driving cell,
+which the model would otherwise count into every arc from an input. The models and the SPEF
+files use sign-off's extraction of the final block at their corner, so ``make views`` runs
+after ``signoff`` (as in ``make signoff``).
 
 =============== ====================================== ==========================================
 View            File                                   Content
@@ -27,12 +29,13 @@ LEF             ``fec_decoder.lef``                    Abstract with pins and bl
 Liberty         ``fec_decoder_slow.lib``,              Timing model at ``slow_1p08V_125C`` and
                 ``fec_decoder_fast.lib``               ``fast_1p32V_m40C``
 Netlist         ``fec_decoder.v``                      Final netlist
-SPEF            ``fec_decoder.spef``                   Parasitics from the flow's extraction rules
+SPEF            ``fec_decoder_slow.spef``,             Sign-off's extraction at each corner
+                ``fec_decoder_fast.spef``
 SDC             ``fec_decoder.sdc``                    Both modes, chosen by ``SIGNOFF_MODE``
 =============== ====================================== ==========================================
 
-The kit's extraction rules have one corner, so the SPEF serves both timing models. There is
-no typical-corner model. The loop report of the radix-4 and check-node recursions
+The kit's extraction rules have one corner, which sign-off scales to the slow and fast
+corners. There is no typical-corner model. The loop report of the radix-4 and check-node recursions
 (``make loop-report``) goes with the views.
 
 Pins
