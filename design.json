@@ -71,13 +71,13 @@
     "plusargs": [
       "+test=ldpc12",
       "+test=ldpc_rates",
-      "+test=turbo",
+      "+test=turbo,turbo_iter0",
       "+test=mixed",
       "+test=turbo_idle",
       "+test=length",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=apb",
+      "+test=apb,config_edge,clear_edge",
       "+test=stress",
       "+test=paced",
       "+test=workload"

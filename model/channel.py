@@ -49,8 +49,8 @@ def pack_decoded(bits):
     return beats
 
 
-def write_case(directory, name, sym_beats, dec_beats, statuses, config):
-    """Write one case as $readmemh files.
+def write_case(directory, name, sym_beats, dec_beats, statuses, config, header=""):
+    """Write one case as $readmemh files, each starting with header.
 
     <name>.sym.hex     one beat a line: bit 20 sym_last, bits [19:0] sym_data
     <name>.dec.hex     one expected decoded beat a line
@@ -61,14 +61,19 @@ def write_case(directory, name, sym_beats, dec_beats, statuses, config):
     os.makedirs(directory, exist_ok=True)
     base = os.path.join(directory, name)
     with open(base + ".sym.hex", "w") as f:
+        f.write(header)
         f.writelines("%06x\n" % b for b in sym_beats)
     with open(base + ".dec.hex", "w") as f:
+        f.write(header)
         f.writelines("%08x\n" % b for b in dec_beats)
     with open(base + ".status.hex", "w") as f:
+        f.write(header)
         f.writelines("%02x\n" % s for s in statuses)
     with open(base + ".cfg.hex", "w") as f:
+        f.write(header)
         f.write("%08x\n" % config)
     with open(base + ".len.hex", "w") as f:
+        f.write(header)
         f.write("%08x\n%08x\n%08x\n" % (len(sym_beats), len(dec_beats), len(statuses)))
 
 

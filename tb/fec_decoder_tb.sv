@@ -448,6 +448,7 @@ module fec_decoder_tb;
   bit     source_waiting = 1'b0;
   longint source_next_edge = 0;
   longint source_stall_cycles = 0;
+  longint source_first_cycle = 0;
 
   // pace modes are 0 at once, 1 fixed in tenths of a cycle a beat, 2 random bursts and gaps
   int     pace_mode = 0;
@@ -488,6 +489,7 @@ module fec_decoder_tb;
     note_progress();
     if (beat == 0) begin
       source_started++;
+      source_first_cycle = core_cycle;
       if (!source_dropping)
         expected_queue.push_back(id);
     end
@@ -544,10 +546,11 @@ module fec_decoder_tb;
 
   // decoded sink
 
-  // sink modes are 0 always ready, 1 random, 2 held low
-  int sink_mode = 0;
-  int sink_phase_left = 0;
-  bit sink_phase_ready = 1'b1;
+  // sink modes are 0 always ready, 1 random, 2 held low, 3 a last beat held until sink_release_cycle
+  int     sink_mode = 0;
+  int     sink_phase_left = 0;
+  bit     sink_phase_ready = 1'b1;
+  longint sink_release_cycle = 0;
 
   initial begin
     forever begin
@@ -565,6 +568,7 @@ module fec_decoder_tb;
           sink_phase_left--;
           dec_ready = sink_phase_ready;
         end
+        3: dec_ready = !(dec_valid === 1'b1 && dec_last === 1'b1) || core_cycle == sink_release_cycle - 1;
         default: dec_ready = 1'b0;
       endcase
     end
@@ -968,6 +972,95 @@ module fec_decoder_tb;
       report_error($sformatf("the APB read after the APB reset took %0d wait cycles, expected 1 to 4", apb_last_waits));
   endtask
 
+  // handshake timing
+
+  // core edge n lies at (n - 0.5) periods from time 0
+  function automatic longint core_edge_after(input real time_ns);
+    return longint'($floor(time_ns / period_ns + 0.5)) + 1;
+  endfunction
+
+  function automatic real core_edge_distance(input real time_ns);
+    real position;
+    position = time_ns / period_ns + 0.5;
+    position = position - $floor(position);
+    return period_ns * ((position < 0.5) ? position : 1.0 - position);
+  endfunction
+
+  // The bench may not look inside the design, and the cycle in which the core takes a CONFIG or
+  // CLEAR request is worked out from the clocks instead. The request toggles on the third APB edge
+  // after this drive point, and the core takes it in the cycle after its two synchronizer stages.
+  // The toggle is kept 1 ns clear of core edges, to leave no doubt about the edge that samples it.
+  task automatic wait_timed_write(output longint take_cycle);
+    real toggle_ns;
+    if (core_edge_after($realtime + sample_lead_ns) - 1 != core_cycle)
+      stop_run("the core clock edges are not where the cycle count puts them");
+    do begin
+      wait_apb_drive();
+      toggle_ns = $realtime - drive_lag_ns + 3.0 * apb_period_ns;
+    end while (core_edge_distance(toggle_ns) < 1.0);
+    take_cycle = core_edge_after(toggle_ns) + 2;
+  endtask
+
+  // the first beat of the codeword is taken delay cycles after the cycle in which the core takes CONFIG
+  task automatic config_at_first_beat(input string name, input logic [31:0] value, input int delay);
+    longint take_cycle;
+    int     started;
+
+    wait_drained();
+    wait_config_taken();
+
+    // codeword held at the port
+    source_next_edge = core_cycle + watchdog_cycles;
+    queue_case(name, 0, 1);
+    started = source_started;
+
+    wait_timed_write(take_cycle);
+    source_next_edge = take_cycle + delay;
+    command_now = 1'b1;
+    apb_write_register(ADDRESS_CONFIG, value);
+    core_config = value;
+
+    while (source_started == started && core_cycle <= take_cycle + delay)
+      @(core_sample);
+    if (source_started != started)
+      $display("CONFIG 0x%08h taken by the core in cycle %0d, first beat of %s taken in cycle %0d",
+               value, take_cycle, name, source_first_cycle);
+    if (source_started == started || source_first_cycle != take_cycle + delay)
+      report_error($sformatf("the first beat of %s was not taken in cycle %0d, %0d after the core took CONFIG, so the case was not hit",
+                             name, take_cycle + delay, delay));
+  endtask
+
+  // the last beat of the codeword leaves delay cycles after the cycle in which the core takes CLEAR
+  task automatic clear_at_last_beat(input string name, input int delay);
+    longint take_cycle;
+    int     received;
+
+    wait_drained();
+
+    // last beat held at the port
+    sink_release_cycle = 0;
+    sink_mode = 3;
+    run_case(name, 0, 1);
+    while (!(dec_valid === 1'b1 && dec_last === 1'b1))
+      @(core_sample);
+    received = received_codewords;
+
+    wait_timed_write(take_cycle);
+    sink_release_cycle = take_cycle + delay;
+    command_now = 1'b1;
+    apb_write_register(ADDRESS_CLEAR, 32'h0);
+
+    while (received_codewords == received && core_cycle <= take_cycle + delay)
+      @(core_sample);
+    sink_mode = 0;
+    if (received_codewords != received)
+      $display("CLEAR taken by the core in cycle %0d, last beat of %s taken in cycle %0d",
+               take_cycle, name, finish_cycle[finish_cycle.size() - 1]);
+    if (received_codewords == received || finish_cycle[finish_cycle.size() - 1] != take_cycle + delay)
+      report_error($sformatf("the last beat of %s did not leave in cycle %0d, %0d after the core took CLEAR, so the case was not hit",
+                             name, take_cycle + delay, delay));
+  endtask
+
   // throughput
 
   function automatic longint steady_period(input bit turbo);
@@ -1323,6 +1416,82 @@ module fec_decoder_tb;
     check_counters();
   endtask
 
+  // turbo_iter 0 against the model at one iteration
+  task automatic test_turbo_iter0();
+    phase = "turbo_iter 0";
+    run_case("turbo_iter0");
+    apb_expect(ADDRESS_CONFIG, case_config("turbo_iter0"), "CONFIG with turbo_iter 0");
+    wait_drained();
+
+    phase = "the same codeword at turbo_iter 1";
+    run_case_as("turbo_iter0", 0, 1, case_config("turbo_iter0") | 32'h0000_0100);
+    wait_drained();
+    check_counters();
+  endtask
+
+  // a rate 1/2 codeword that would be framed as rate 4/5 under the other CONFIG
+  task automatic test_config_edge();
+    logic [31:0] rate_half;
+    logic [31:0] rate_four_fifths;
+
+    rate_half = case_config("ldpc12_clean");
+    rate_four_fifths = case_config("ldpc45_mix");
+    if (core_config != rate_half) begin
+      apb_write_register(ADDRESS_CONFIG, rate_half);
+      core_config = rate_half;
+    end
+
+    phase = "CONFIG taken in the cycle of a first beat";
+    config_at_first_beat("ldpc12_clean", rate_four_fifths, 0);
+    queue_case("ldpc45_mix", 0, 1);
+
+    phase = "CONFIG taken in the cycle before a first beat";
+    config_at_first_beat("ldpc12_clean", rate_half, 1);
+    wait_drained();
+    check_counters();
+  endtask
+
+  // ldpc12_short sets all four counters: length error, clean, three iterations
+  task automatic test_clear_edge();
+    phase = "counters before CLEAR";
+    run_case("ldpc12_short", 0, 1);
+    wait_drained();
+    check_counters();
+
+    phase = "CLEAR taken in the cycle of a last beat";
+    clear_at_last_beat("ldpc12_short", 0);
+    clear_tallies();
+    check_counters();
+
+    phase = "CLEAR taken in the cycle before a last beat";
+    clear_at_last_beat("ldpc12_short", 1);
+    if (tally_codewords != 1)
+      report_error($sformatf("%0d codewords seen since CLEAR, expected 1", tally_codewords));
+    check_counters();
+  endtask
+
+  task automatic run_test(input string name);
+    phase = name;
+    case (name)
+      "ldpc12":      test_ldpc12();
+      "ldpc_rates":  test_ldpc_rates();
+      "turbo":       test_turbo();
+      "mixed":       test_mixed();
+      "turbo_idle":  test_turbo_idle();
+      "length":      test_length();
+      "core_reset":  test_core_reset();
+      "apb_reset":   test_apb_reset();
+      "apb":         test_apb();
+      "stress":      test_stress();
+      "paced":       test_paced();
+      "workload":    test_workload();
+      "turbo_iter0": test_turbo_iter0();
+      "config_edge": test_config_edge();
+      "clear_edge":  test_clear_edge();
+      default:       stop_run($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // main
 
   initial begin
@@ -1345,21 +1514,13 @@ module fec_decoder_tb;
     source_queue.push_back(alignment_codeword());
     source_queued++;
 
-    case (test_name)
-      "ldpc12":     test_ldpc12();
-      "ldpc_rates": test_ldpc_rates();
-      "turbo":      test_turbo();
-      "mixed":      test_mixed();
-      "turbo_idle": test_turbo_idle();
-      "length":     test_length();
-      "core_reset": test_core_reset();
-      "apb_reset":  test_apb_reset();
-      "apb":        test_apb();
-      "stress":     test_stress();
-      "paced":      test_paced();
-      "workload":   test_workload();
-      default:      stop_run($sformatf("unknown test %s", test_name));
-    endcase
+    // a run may name several tests, separated by commas, which run one after another
+    for (int first = 0, last = 0; last <= test_name.len(); last++) begin
+      if (last == test_name.len() || test_name[last] == ",") begin
+        run_test(test_name.substr(first, last - 1));
+        first = last + 1;
+      end
+    end
 
     wait_core_cycles(20);
     $display("%0d codewords decoded, %0d dropped after a reset, %0d cycles", received_codewords, source_dropped, core_cycle);

@@ -29,7 +29,7 @@ WORDS = BEATS // 2
 
 def read_hex(path):
     with open(path) as f:
-        return [int(line, 16) for line in f if line.strip()]
+        return [int(line, 16) for line in f if line.strip() and not line.startswith("//")]
 
 
 def case_from_files(name):
