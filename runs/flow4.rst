@@ -199,6 +199,62 @@ in its timer and gained 0.02 ns after routing: a swapped pin keeps its old extra
 that timer until it is routed. A third round with ``repair_timing -skip_pin_swap`` was
 started from this block and stopped in its repair, unfinished, to give the DRC run memory.
 
+The third round (variant eco3)
+------------------------------
+
+The third round starts from the second round's block and sign-off's SPEF of it
+(``build/flow4/signoff_eco2/parasitics``). Its first two tries, with the scripts of commit
+f16b508 (setup repair without pin swaps, aimed 0.15 ns above zero), stopped in
+repair_timing:
+
+.. code-block:: text
+
+   [WARNING RSZ-0075] makeBufferedNet failed for driver place32183/X
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_181207_/X' and net
+     '_101438_' at grid (975600, 1256400): found route to 1 pins, expected 2
+
+The net has three pins, a wire and five guides, and the round had not changed it; a fresh
+global route of every net before the repair failed on the same net. repair_timing selects
+detailed-routing parasitics on a routed block, and rebuffering then walks the global routes
+that an incremental start rebuilds from the guides. The same choice leaves a net that the
+repair changes with no estimate at all (EST-0027), which is why the earlier rounds read
+0.13 to 0.15 ns better than sign-off. With commit 6250b33 the block counts as unrouted
+during the repair (``design_is_routed`` is replaced for its duration) and the resizer
+estimates changed nets from Steiner trees at the slow corner's RC, while the others keep
+sign-off's extraction. The third try ran through at 4 threads in 35 minutes:
+
+.. code-block:: text
+
+   eco: before the round (the tie groups already changed)
+   worst slack max -0.079
+   [INFO RSZ-0094] Found 42 endpoints with setup violations.
+       final |       2 |      32 |       15 |      0 |     0 |    +0.0% |    0.007 | ...
+   [INFO RSZ-0059] Removed 2 buffers.
+   [INFO RSZ-0040] Inserted 15 buffers.
+   [INFO RSZ-0051] Resized 32 instances: 32 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+   eco: 47 cells new, moved, resized or removed; 71 nets to route again
+   [INFO DRT-0199]   Number of violations = 2095.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off on the third round (``--only parasitics,slack,electrical,clocks,routing,antenna``):
+
+.. code-block:: text
+
+   PASS  antenna, electrical, parasitics, routing, clocks
+   FAIL  slack        pending/*: nothing fails under the pending row fec_decoder:slack: remove the row
+   setup/func/slow_1p08V_125C: 0.016525 ns, u_turbo.u_schedule.recompute_tap[0]$_DFF_PN0_/Q to
+                       u_turbo.u_siso.recompute_branch[51]$_DFFE_PP_/D
+   hold/func/fast_1p32V_m40C: 0.047961 ns
+   figures: setup_slack_ns=0.016525 hold_slack_ns=0.047961 clock_skew_ns=1.127 port_skew_ns=0.263
+            clock_slew_ps=127.5 wire_length_um=6445474
+
+The round's own figure (+0.007 ns) now lies 0.01 ns below sign-off's, where the earlier
+rounds read 0.13 to 0.15 ns above it. Every setup, hold, electrical and clock item passes on
+eco3. Its other checks (drc, lvs, gatesim and the logic checks) were not run; the Makefile's
+stage has two rounds, and flow6 (below) builds the block with the new round from a clean
+clone.
+
 drc, lvs and gatesim on the second round ran as a run of their own
 (``--only drc,lvs,gatesim``):
 

@@ -24,6 +24,7 @@ flow4      3ab4113 routed      -1.032    -93.12      -0.114      0 (GRT)        
 flow4      906f11d ECO round 1 -0.099    -0.24       +0.040      0 (GRT)        0     1,540,533    2235.84 x 1719.90
 flow4      36cf576 ECO round 2 -0.079    -0.15       +0.047      0 (GRT)        0     1,540,533    2235.84 x 1719.90
 flow5      906f11d ECO round 1 -0.276    -2.39       -0.016      0 (GRT)        0     1,540,533    2235.84 x 1719.90
+flow4      6250b33 ECO round 3 +0.017    0           +0.048      0 (GRT)        0     1,540,533    2235.84 x 1719.90
 ========== ======= =========== ========= =========== =========== ============== ===== ============ ============================
 
 The routed row is signoff's timing with extracted parasitics (slow corner for setup, the
