@@ -34,5 +34,6 @@ run used the working tree just before commit ad1b858, with the same decoders. Fr
 the overflow column gives global routing's overflow. Flow2 and flow3 carry the frozen RTL
 (545956d); the commit is that of the flow. Records: :doc:`first_placements` (first, noabc,
 td), :doc:`place_run1` (run1, cts1), :doc:`route1`, :doc:`cts_trials` and :doc:`flow3`
-(flow2, flow3) and :doc:`flow4` (flow4, flow5). Flow4's rows after routing are sign-off's timing; the ECO
+(flow2, flow3) and :doc:`flow4` (flow4, flow5). The synthesis trials for sign-off's RTL
+comparison are in :doc:`rtl_trials`. Flow4's rows after routing are sign-off's timing; the ECO
 rounds are stages on the routed database, with the commit of their scripts.
