@@ -28,7 +28,10 @@ ECO_CLOCK_SLEW_MARGIN ?= 0.015
 # 0.15 ns better than sign-off, so setup repair aims that far above zero.
 ECO_SETUP_MARGIN ?= 0.15
 
-# an outline fixed on the command line, as at RTL freeze
+# The outline is frozen since RTL freeze. Derived from the cell area, it moved by 4.8 um
+# with a synthesis that kept 264 more flip-flops.
+DIE_AREA ?= 0 0 2235.84 1719.90
+CORE_AREA ?= 10.08 11.34 2225.76 1708.56
 OUTLINE_ARGS := $(if $(DIE_AREA),DIE_AREA="$(DIE_AREA)" CORE_AREA="$(CORE_AREA)")
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

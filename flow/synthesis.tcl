@@ -2,10 +2,19 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Registers keep the RTL's names and encoding, so that sign-off can pair each register of
+# the final netlist with the RTL's. Synthesis had widened the shift-register arrays of
+# these three modules into a few wide words (stage 3 bit 9 of u_ldpc.tokens became
+# tokens[0][105]), re-encoded state registers, and merged registers that compute the same
+# value; the rtl check then found 4,303 of 12,662 registers unpaired or differing.
+yosys proc
+memory -nowiden ldpc_decoder* ldpc_output* turbo_llr*
+setattr -set keep 1 t:\$*dff*
+
 # generic synthesis, flat
 # The generic abc pass inside synth flattens the Kogge-Stone carries into ripple chains, so
 # only the timing-driven mapping below runs abc.
-synth -flatten -noabc -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -flatten -noabc -nofsm -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $::env(DESIGN_NAME) -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print

@@ -73,6 +73,9 @@ placement.
 Status
 ------
 
-Flow6 had started before the t6 trial, so it carries the old synthesis and its rtl miss. No
-placed or routed block has been built with the t6 change yet, so its effect on timing, the
-starting utilization and the scan chains is not known.
+The t6 change is now in ``flow/synthesis.tcl``. Flow6 had started
+before the trials, so it carries the old synthesis and its rtl miss. A derived outline moved
+with the larger flip-flop count (die 2240.64 x 1723.68 um, which the floorplan check failed
+as not frozen), so the Makefile now fixes the frozen outline. With both, CI passed on a
+clean clone (1,060 s): starting utilization 0.561, 12,930 scan flops on 8 chains. No routed
+block has been built with the change yet, so its effect on timing is not known.
