@@ -87,6 +87,34 @@ DRC notes that the kit's SRAMs are black boxes and that density was not checked.
 118,344 placed cells, cell area 1,825,758 um2 (63.5% of the core), 6,469,693 um of wire,
 111.4 mW, static drop 0.088%, coverage 99.1% of lines and 98.4% of branches, mutants 90%.
 
+Own checks
+----------
+
+``make signoff`` then ran the project's own checks on the final block, all of which passed,
+and ended at 20:48, 4 h 15 min after the start: the views for both corners from sign-off's
+extraction, the loop report, the scan trace and shift through all 8 chains (TRACE PASS,
+SCAN PASS, 335 s), the four-state reset check (RESET_X PASS) and the targets (PASSED: 0
+targets missed or not measured). Clock arrival over every register and macro clock pin,
+with the flow's extraction, and the recursion loops:
+
+.. code-block:: text
+
+   clock     corner   pins     min    mean     max    skew
+   clk_apb   slow     199   0.981   1.022   1.086   0.105
+   clk_core  slow   12669   3.598   4.062   5.015   1.417
+   clk_apb   fast     199   0.426   0.441   0.469   0.044
+   clk_core  fast   12669   1.604   1.792   2.267   0.663
+   turbo_forward        slow    144    0.599     21     16
+   turbo_acquisition    slow    144    0.658     28     19
+   turbo_backward       slow    144    0.443     28     19
+   turbo_recompute      slow    144    0.479     30     21
+   ldpc_check_node_min  slow    120    4.004     10      6
+
+The clk_core spread is wider than flow4's (1.097 ns at slow), from the same late branches
+that set the port skew.
+
+.. image:: route_flow6.png
+
 A third round on flow6
 ----------------------
 
