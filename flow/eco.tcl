@@ -116,7 +116,9 @@ proc design_is_routed {args} {
 est::set_parasitics_src placement
 # No pin swaps: in flow4's second round they gained +0.054 ns in this timer and 0.02 ns at
 # sign-off, since a swapped pin keeps its old extracted wire here until it is routed again.
-repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_pin_swap -verbose
+# No buffer removal: the incremental global router then merges the two nets' routes, which
+# can find no segment at a pin (flow6's third round stopped on GRT-0703).
+repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 rename design_is_routed ""
 rename eco_design_is_routed design_is_routed
