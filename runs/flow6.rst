@@ -119,7 +119,7 @@ A third round on flow6
 ----------------------
 
 A third round was started from flow6's final block with sign-off's SPEF of it, at 6 and then
-8 threads, three times: with the Steiner estimates switched on before repair_design (commit
+8 threads. The first three tries were: with the Steiner estimates switched on before repair_design (commit
 9856b5f), the same with rebuffering off, and with the committed script of 6250b33. All three
 stopped in repair_timing after about 12 iterations, at -0.205 ns in the round's timer:
 
@@ -129,8 +129,35 @@ stopped in repair_timing after about 12 iterations, at -0.205 ns in the round's 
    Error: eco.tcl, 119 GRT-0703
 
 The script of 6250b33 had run through flow4's third round and flow6's first two, so the
-error comes with this block, and its caller in repair_timing is not found. The committed
-round script is that of 6250b33.
+error comes with this block. GRT-0703 is raised where the incremental global router merges
+the routes of two nets, which it does when repair_timing removes a buffer. A fourth try,
+with the script of 6250b33 and ``repair_timing -skip_buffer_removal`` (now committed), ran
+through at 8 threads in 34 minutes:
+
+.. code-block:: text
+
+       final |       0 |      18 |       29 |      0 |     0 |    +0.0% |   -0.255 | ...
+   [INFO RSZ-0040] Inserted 29 buffers.
+   [INFO RSZ-0051] Resized 18 instances: 15 up, 3 up match, 0 down, 0 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   eco: 50 cells new, moved, resized or removed; 48 nets to route again
+   [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off on it (``--only parasitics,slack,electrical,clocks``):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        setup/func/slow_1p08V_125C: -0.38765 ns, u_turbo.u_schedule.recompute_tap[1]$_DFF_PN0_/Q
+                        to u_turbo.u_siso.recompute_branch[6]$_DFFE_PP_/D; 31 of 26355 endpoints miss, by 5.048 ns in all
+   OPEN  clocks       port_skew/func/slow_1p08V_125C/clk_core: 0.56423 ns (at most 0.5)
+   figures: setup_slack_ns=-0.38765 hold_slack_ns=0.02765
+
+The round closed hold and took setup from -0.496 to -0.388 ns; its timer still read 0.13 ns
+better than sign-off. The worst path is now the recompute branch path that flow4's rounds
+also worked on. The variant eco3 is outside the Makefile's two rounds, and its other checks
+were not run.
 
 Surviving mutants
 -----------------

@@ -28,6 +28,7 @@ flow4      6250b33 ECO round 3 +0.017    0           +0.048      0 (GRT)        
 flow6      6250b33 routed      -1.387    -148.64     -0.082      0 (GRT)        0     1,540,533    2235.84 x 1719.90
 flow6      6250b33 ECO round 1 -0.173    -2.55       -0.028      0 (GRT)        0     1,540,533    2235.84 x 1719.90
 flow6      6250b33 ECO round 2 -0.496    -7.17       -0.001      0 (GRT)        0     1,540,533    2235.84 x 1719.90
+flow6      af13998 ECO round 3 -0.388    -5.05       +0.028      0 (GRT)        0     1,540,533    2235.84 x 1719.90
 ========== ======= =========== ========= =========== =========== ============== ===== ============ ============================
 
 The routed row is signoff's timing with extracted parasitics (slow corner for setup, the
