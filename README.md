@@ -6,9 +6,9 @@
 
 The block is not signed off. The RTL is frozen (commit 545956d) and passes its testbench bit-exact on every code with both throughput goals met. The outline is fixed at 2235.84 x 1719.90 um.
 
-Flow6 ran `make signoff` from a clean clone (commit 6250b33, brought to ba9c66b before sign-off) with 11 threads: GDS in 1 h 34 min, two ECO rounds in 71 min, and the whole `signoff` run in 71 min, most of it DRC. Its verdict is SIGNOFF OPEN: 26 checks pass, among them DRC, LVS, antennas, the grid and static drop, equivalence, gate-level simulation, coverage, mutants and the electrical limits, and rtl, slack and clocks fail with their rows in `signoff/pending`. The project's own checks pass on it, and the whole `make signoff` took 4 h 15 min (`runs/flow6.rst`). Its setup misses by 0.496 ns, on a path through fanout buffers that the ECO rounds sized without parasitics, and its port skew by 0.064 ns. On flow4, a third ECO round with the same round script met setup (+0.017 ns) and hold (+0.048 ns) at sign-off, with the electrical limits and clocks (`runs/flow4.rst`).
+Flow6 ran `make signoff` from a clean clone (commit 6250b33, brought to ba9c66b before sign-off) with 11 threads: GDS in 1 h 34 min, two ECO rounds in 71 min, and the whole `signoff` run in 71 min, most of it DRC. Its verdict is SIGNOFF OPEN: 26 checks pass, among them DRC, LVS, antennas, the grid and static drop, equivalence, gate-level simulation, coverage, mutants and the electrical limits, and rtl, slack and clocks fail with their rows in `signoff/pending`. The project's own checks pass on it, and the whole `make signoff` took 4 h 15 min (`runs/flow6.rst`). Its setup misses by 0.496 ns, on a path through fanout buffers that the ECO rounds sized without parasitics, and its port skew by 0.064 ns. On flow4, a third ECO round with the same round script met setup (+0.017 ns) and hold (+0.048 ns) at sign-off, with the electrical limits and clocks (`runs/flow4.rst`). A third round on flow6, once repair_timing was kept from removing buffers, met hold and reached -0.388 ns of setup.
 
-Since flow6, synthesis keeps the RTL's register names and encoding, and sign-off's rtl check passed on a floorplan netlist with it (`runs/rtl_trials.rst`), and the Makefile fixes the frozen outline. No routed block has been built with these yet.
+Since flow6, synthesis keeps the RTL's register names and encoding, and sign-off's rtl check passed on a floorplan netlist with it (`runs/rtl_trials.rst`), the Makefile fixes the frozen outline, and the ECO round removes no buffers. No routed block has been built with the new synthesis yet.
 
 ## Targets
 
