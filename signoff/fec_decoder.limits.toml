@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                  # twice the planned 32,000 placed cells
+cells = 190000                 # twice the planned 95,000 synthesized logic cells, corrected at trial synthesis from the first estimate of 32,000 placed cells
 
 [limits]
 ir_drop_pct = 3                # whole budget at this level
@@ -75,3 +75,8 @@ max = 11500
 [[goal]]
 figure = "bench_turbo_cycles_per_codeword"
 max = 18000
+
+# outline fixed at RTL freeze: 2235.84 x 1719.90 um at 1.3:1 and 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3845422
