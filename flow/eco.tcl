@@ -64,6 +64,21 @@ eco_report "before the round (the tie groups already changed)"
 remove_fillers
 global_route -start_incremental
 
+# On a routed block the resizer takes detailed-routing parasitics (repair_timing selects them
+# itself). A net that it then changes gets no estimate at all (EST-0027), so flow4's rounds
+# read 0.13 to 0.15 ns better than sign-off, and flow6's repair_design fixed fanout with
+# sg13g2_buf_1 cells that then drove 141 and 234 fF (1.36 ns on its worst path). Rebuffering
+# also walks global routes rebuilt from the block's guides, which can miss a pin: flow4's
+# third round stopped on RSZ-0074 ("found route to 1 pins, expected 2") on a net that it had
+# not changed. For every repair of the round, repair_design included, the block therefore
+# counts as unrouted, and the resizer estimates the nets that it changes from Steiner trees
+# over their pins; the nets that it does not change keep sign-off's extraction.
+rename design_is_routed eco_design_is_routed
+proc design_is_routed {args} {
+  return 0
+}
+est::set_parasitics_src placement
+
 # slew and capacitance first, with the flow's margins
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 source [file join [file dirname [info script]] eco_limits.tcl]
@@ -101,19 +116,6 @@ foreach port [get_ports -filter "direction==input"] {
 puts "eco: port buffers added: $port_fixes"
 
 # setup, then hold
-# On a routed block repair_timing switches the resizer to detailed-routing parasitics. A net
-# that it then changes gets no estimate at all (EST-0027, so that flow4's rounds read 0.13 to
-# 0.15 ns better than sign-off), and rebuffering walks global routes rebuilt from the
-# block's guides, which can miss a pin: flow4's third round stopped on RSZ-0074 ("found
-# route to 1 pins, expected 2") on a net that it had not changed, also after a fresh global
-# route. During the repair the block therefore counts as unrouted, and the resizer estimates
-# the nets that it changes from Steiner trees over their pins; the nets that it does not
-# change keep sign-off's extraction.
-rename design_is_routed eco_design_is_routed
-proc design_is_routed {args} {
-  return 0
-}
-est::set_parasitics_src placement
 # No pin swaps: in flow4's second round they gained +0.054 ns in this timer and 0.02 ns at
 # sign-off, since a swapped pin keeps its old extracted wire here until it is routed again.
 # No buffer removal: the incremental global router then merges the two nets' routes, which
