@@ -17,10 +17,10 @@ RESULTS := $(WORK)/results/ihp-sg13g2/fec_decoder/base
 REPORTS := $(WORK)/reports/ihp-sg13g2/fec_decoder/base
 LOGS := $(WORK)/logs/ihp-sg13g2/fec_decoder/base
 STAMPS := $(WORK)/stamps
-# the final block: the routed block after the third ECO round (stage eco)
-FINAL := $(WORK)/results/ihp-sg13g2/fec_decoder/eco3
-FINAL_LOGS := $(WORK)/logs/ihp-sg13g2/fec_decoder/eco3
-FINAL_REPORTS := $(WORK)/reports/ihp-sg13g2/fec_decoder/eco3
+# the final block: the routed block after the second ECO round (stage eco)
+FINAL := $(WORK)/results/ihp-sg13g2/fec_decoder/eco2
+FINAL_LOGS := $(WORK)/logs/ihp-sg13g2/fec_decoder/eco2
+FINAL_REPORTS := $(WORK)/reports/ihp-sg13g2/fec_decoder/eco2
 # the ECO round's margins below sign-off's clock slew limit and above zero setup slack (ns)
 ECO_CLOCK_SLEW_MARGIN ?= 0.015
 # The round's timer estimates the nets that it changes, where sign-off reads routed wires;
@@ -117,13 +117,11 @@ $(STAMPS)/gds.done: $(STAMPS)/route.done
 	$(ORFS) do-gds
 	touch $@
 
-# timing ECO on the routed database, in three rounds
+# timing ECO on the routed database, in two rounds
 # Each round starts from sign-off's own extraction of the block before it (parasitics, with
 # slack, electrical and clocks, which record that block's state), and writes a flow variant:
-# eco from the routed block (base), eco2 from eco, eco3 from eco2. A single round on flow4
-# left 5 setup endpoints and 8 capacitance pins, and two rounds on flow6 left 33 setup
-# endpoints, which a third round run by hand brought to 31 with hold met: nets that a round
-# changes are estimated, not extracted.
+# eco from the routed block (base), eco2 from eco. A single round on flow4 left 5 setup
+# endpoints and 8 capacitance pins: nets that a round changes are estimated, not extracted.
 # OpenROAD reads a script as it runs it, so each round runs a copy of the ECO scripts.
 # $(1) round's variant, $(2) the variant before it, $(3) the stamp before it
 define eco_round
@@ -151,9 +149,8 @@ $(STAMPS)/$(1).done: $(STAMPS)/$(1)_signoff.done $(STAMPS)/eco.sha
 endef
 $(eval $(call eco_round,eco,base,$(STAMPS)/gds.done))
 $(eval $(call eco_round,eco2,eco,$(STAMPS)/eco.done))
-$(eval $(call eco_round,eco3,eco2,$(STAMPS)/eco2.done))
 
-eco: $(STAMPS)/eco3.done
+eco: $(STAMPS)/eco2.done
 
 # checks
 ci-flow: $(STAMPS)/legal.done
@@ -171,7 +168,7 @@ loop-report: $(STAMPS)/place.done
 # sign-off and the project's own checks on the routed block
 # Every step runs even when one before it fails, so that one pass shows every miss.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
-signoff: $(STAMPS)/eco3.done
+signoff: $(STAMPS)/eco2.done
 	@status=0; \
 	signoff run signoff/fec_decoder.toml -D build=$(BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(WORK)/signoff || status=1; \
 	for check in views loop-report scan-shift reset-x targets; do \
@@ -179,20 +176,20 @@ signoff: $(STAMPS)/eco3.done
 	done; \
 	exit $$status
 
-scan-shift: $(STAMPS)/eco3.done
+scan-shift: $(STAMPS)/eco2.done
 	SCAN_DIR=$(WORK)/scan_shift tb/scan/run_scan.sh $(FINAL)/6_final.v $(REPORTS)/scan_chains.txt
 
 reset-x:
 	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh
 
-targets: $(STAMPS)/eco3.done
+targets: $(STAMPS)/eco2.done
 	ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef START_ODB=$(RESULTS)/3_1_place_gp_skip_io.odb \
 	  $(OPENROAD) scripts/measure_targets.tcl \
 	  -log $(FINAL_LOGS)/measure_targets.log < /dev/null
 
 # The project's own checks on planted faults: each must fail, so each of these passes only
 # when its check caught the fault.
-bad-inputs: $(STAMPS)/eco3.done
+bad-inputs: $(STAMPS)/eco2.done
 	SCAN_DIR=$(WORK)/scan_shift tb/scan/run_scan.sh --bad $(FINAL)/6_final.v $(REPORTS)/scan_chains.txt
 	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh --bad
 	ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/measure_targets_bad.tcl -log $(FINAL_LOGS)/measure_targets_bad.log < /dev/null
@@ -202,7 +199,7 @@ VIEWS := $(WORK)/views
 # The timing models read sign-off's own extraction of the final block at each corner (the
 # parasitics of make signoff's run), which scales the kit's single set of rules by corner.
 SIGNOFF_SPEF := $(WORK)/signoff/parasitics
-views: $(STAMPS)/eco3.done
+views: $(STAMPS)/eco2.done
 	mkdir -p $(VIEWS)
 	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
 	  spef=$(SIGNOFF_SPEF)/$${corner#*:}.spef; \
@@ -219,7 +216,7 @@ picture: $(STAMPS)/place.done
 	ODB=$(RESULTS)/3_place.odb DEF=$(RESULTS)/3_place.def $(OPENROAD) scripts/picture.tcl < /dev/null
 	$(PYTHON_EXE) scripts/picture.py $(RESULTS)/3_place.def $(REPORTS)/3_place.png
 
-picture-routed: $(STAMPS)/eco3.done
+picture-routed: $(STAMPS)/eco2.done
 	$(PYTHON_EXE) scripts/picture.py $(FINAL)/6_final.def $(FINAL_REPORTS)/6_final.png 1600 routed
 
 # hooks for the testbench and the test cases

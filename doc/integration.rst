@@ -14,7 +14,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from the final block, the routed database after the second
-ECO round (``make eco``, the flow variant ``eco3``), into ``views/`` of the flow's work
+ECO round (``make eco``, the flow variant ``eco2``), into ``views/`` of the flow's work
 folder (``build/flow/views/`` by default). Each timing model is written in a session with
 only its own corner loaded, from the functional constraints without the input driving cell,
 which the model would otherwise count into every arc from an input. The models and the SPEF
