@@ -11,7 +11,7 @@ set loops {
 
 set report_path $::env(REPORTS)/loop_report.txt
 set report [open $report_path w]
-puts $report "recursion loops, $stage, functional mode, setup"
+puts $report "recursion loops, [file tail [file dirname $odb]]/[file tail $odb], $parasitics, functional mode, setup"
 puts $report [format "%-20s %-5s %5s %8s %6s %6s  %-60s %s" loop corner flops slack cells logic startpoint endpoint]
 set missing {}
 foreach {loop patterns} $loops {

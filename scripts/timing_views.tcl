@@ -56,15 +56,22 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-# A routed database takes the flow's SPEF, which serves both corners. An extraction in this
-# session would annotate only one process corner and leave the other without wires.
+# A routed database takes sign-off's extraction, one file a corner, where SPEF_DIR names it,
+# and else the flow's SPEF, which serves both corners. An extraction in this session would
+# annotate only one process corner and leave the other without wires.
 set spef [file rootname $odb].spef
-if {$routed && [file exists $spef]} {
+if {$routed && [info exists ::env(SPEF_DIR)]} {
+  read_spef -corner slow $::env(SPEF_DIR)/slow_1p08V_125C.spef
+  read_spef -corner fast $::env(SPEF_DIR)/fast_1p32V_m40C.spef
+  set parasitics "sign-off's extraction at each corner"
+} elseif {$routed && [file exists $spef]} {
   read_spef $spef
+  set parasitics "the flow's extraction"
 } elseif {$routed} {
   error "timing: $odb is routed and has no SPEF at $spef"
 } else {
   estimate_parasitics -placement
+  set parasitics "placement estimates"
 }
 
 # Counts the cells of a data path after its launching register, and those of them that are
