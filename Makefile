@@ -40,7 +40,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan global-place place cts route gds eco ci-flow loop-report check-floorplan early \
-  picture bench cases clean signoff eco scan-shift reset-x targets views bad-inputs picture-routed FORCE
+  picture bench cases clean signoff eco scan-shift reset-x targets views check-views bad-inputs picture-routed FORCE
 all: place
 
 # content stamps
@@ -174,7 +174,7 @@ loop-report: $(STAMPS)/place.done
 signoff: $(STAMPS)/eco3.done
 	@status=0; \
 	signoff run signoff/fec_decoder.toml -D build=$(BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(WORK)/signoff || status=1; \
-	for check in views loop-report scan-shift reset-x targets; do \
+	for check in views scan-shift reset-x targets; do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
@@ -196,24 +196,61 @@ bad-inputs: $(STAMPS)/eco3.done
 	SCAN_DIR=$(WORK)/scan_shift tb/scan/run_scan.sh --bad $(FINAL)/6_final.v $(REPORTS)/scan_chains.txt
 	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh --bad
 	ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/measure_targets_bad.tcl -log $(FINAL_LOGS)/measure_targets_bad.log < /dev/null
+	$(PYTHON_EXE) scripts/check_layout_views.py --bad $(VIEWS)
+	mkdir -p $(VIEWS)/bad
+	sed 's/ -max 2.9 / -max 3.0 /' $(VIEWS)/fec_decoder_func.sdc > $(VIEWS)/bad/budget.sdc
+	sed 's/sym_last/sym_end/' $(VIEWS)/fec_decoder_func.sdc > $(VIEWS)/bad/unmatched.sdc
+	for fault in "budget:endpoints differ from sign-off" "unmatched:FAIL func slow: sdc: Warning"; do \
+	  log=$(VIEWS)/bad/$${fault%%:*}.log; \
+	  CHECK_SDC=$(VIEWS)/bad/$${fault%%:*}.sdc CHECK_MODE=func CHECK_CORNER=slow VIEWS=$(VIEWS) SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	    sta -no_splash -threads $(NUM_CORES) -exit scripts/check_views_sdc.tcl > $$log 2>&1 && exit 1; \
+	  grep "$${fault#*:}" $$log || { echo "BAD INPUT MISSED: $${fault%%:*}"; exit 1; }; \
+	  echo "BAD INPUT CAUGHT: $${fault%%:*}"; \
+	done
 
-# hand-off views: layout, abstract, timing models by corner, netlist, parasitics, constraints
+# hand-off views: layout, abstract, timing models by corner, netlist, parasitics, constraints,
+# loop report
 VIEWS := $(WORK)/views
-# The timing models read sign-off's own extraction of the final block at each corner (the
-# parasitics of make signoff's run), which scales the kit's single set of rules by corner.
-SIGNOFF_SPEF := $(WORK)/signoff/parasitics
+# The timing models, the shipped constraints, their check and the loop report read sign-off's
+# own extraction of the final block at each corner (the parasitics of make signoff's run),
+# which scales the kit's single set of rules by corner.
+SIGNOFF_OUT := $(WORK)/signoff
+SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
 views: $(STAMPS)/eco3.done
+	test -s $(SIGNOFF_OUT)/report.json || { echo "views: no sign-off run in $(SIGNOFF_OUT) (make signoff runs it)"; exit 1; }
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
 	  spef=$(SIGNOFF_SPEF)/$${corner#*:}.spef; \
-	  test -s $$spef || { echo "views: no sign-off extraction $$spef (make signoff runs it)"; exit 1; }; \
+	  test -s $$spef || { echo "views: no sign-off extraction $$spef"; exit 1; }; \
 	  VIEW_CORNER=$${corner%%:*} VIEWS=$(VIEWS) ODB=$(FINAL)/6_final.odb SPEF=$$spef \
 	    $(OPENROAD) flow/views.tcl -log $(FINAL_LOGS)/views_$${corner%%:*}.log < /dev/null; \
 	  cp $$spef $(VIEWS)/fec_decoder_$${corner%%:*}.spef; \
 	done
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode VIEWS=$(VIEWS) ODB=$(FINAL)/6_final.odb SPEF_DIR=$(SIGNOFF_SPEF) \
+	    $(OPENROAD) flow/views_sdc.tcl -log $(FINAL_LOGS)/views_sdc_$$mode.log < /dev/null; \
+	done
 	cp $(FINAL)/6_final.gds $(VIEWS)/fec_decoder.gds
-	cp $(FINAL)/6_final.v $(VIEWS)/fec_decoder.v
-	cp constraints/fec_decoder.sdc $(VIEWS)/fec_decoder.sdc
+	ODB=$(FINAL)/6_final.odb SPEF_DIR=$(SIGNOFF_SPEF) REPORTS=$(VIEWS) \
+	  $(OPENROAD) scripts/loop_report.tcl -log $(FINAL_LOGS)/loop_report.log < /dev/null
+	$(MAKE) --no-print-directory check-views
+	grep -h "^views: .* insertion" $(FINAL_LOGS)/views_slow.log $(FINAL_LOGS)/views_fast.log
+
+# The shipped layout, abstract and constraints, each against the final block and sign-off's
+# timing of it. Each constraint check reads the views alone in a plain OpenSTA session.
+check-views:
+	@status=0; \
+	$(PYTHON_EXE) scripts/check_layout_views.py $(VIEWS) || status=1; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    log=$(FINAL_LOGS)/check_views_sdc_$${mode}_$$corner.log; \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner VIEWS=$(VIEWS) SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	      sta -no_splash -threads $(NUM_CORES) -exit scripts/check_views_sdc.tcl > $$log 2>&1 || status=1; \
+	    grep -v "^  " $$log | grep -E "^(func|shift|check_views_sdc)" || { echo "check_views_sdc: no result in $$log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
 
 picture: $(STAMPS)/place.done
 	ODB=$(RESULTS)/3_place.odb DEF=$(RESULTS)/3_place.def $(OPENROAD) scripts/picture.tcl < /dev/null
