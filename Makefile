@@ -40,7 +40,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan global-place place cts route gds eco ci-flow loop-report check-floorplan early \
-  picture bench cases clean signoff eco scan-shift reset-x targets views check-views bad-inputs picture-routed FORCE
+  picture bench cases clean signoff eco scan-shift reset-x targets views check-views bad-inputs bad-views picture-routed FORCE
 all: place
 
 # content stamps
@@ -196,6 +196,11 @@ bad-inputs: $(STAMPS)/eco3.done
 	SCAN_DIR=$(WORK)/scan_shift tb/scan/run_scan.sh --bad $(FINAL)/6_final.v $(REPORTS)/scan_chains.txt
 	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh --bad
 	ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/measure_targets_bad.tcl -log $(FINAL_LOGS)/measure_targets_bad.log < /dev/null
+	$(MAKE) --no-print-directory bad-views
+
+# the view checks on planted faults: an emptied SRAM, an abstract without VDD, a budget
+# changed in a shipped SDC and a port name that matches nothing
+bad-views:
 	$(PYTHON_EXE) scripts/check_layout_views.py --bad $(VIEWS)
 	mkdir -p $(VIEWS)/bad
 	sed 's/ -max 2.9 / -max 3.0 /' $(VIEWS)/fec_decoder_func.sdc > $(VIEWS)/bad/budget.sdc
@@ -203,7 +208,8 @@ bad-inputs: $(STAMPS)/eco3.done
 	for fault in "budget:endpoints differ from sign-off" "unmatched:FAIL func slow: sdc: Warning"; do \
 	  log=$(VIEWS)/bad/$${fault%%:*}.log; \
 	  CHECK_SDC=$(VIEWS)/bad/$${fault%%:*}.sdc CHECK_MODE=func CHECK_CORNER=slow VIEWS=$(VIEWS) SIGNOFF_OUT=$(SIGNOFF_OUT) \
-	    sta -no_splash -threads $(NUM_CORES) -exit scripts/check_views_sdc.tcl > $$log 2>&1 && exit 1; \
+	    sta -no_splash -threads $(NUM_CORES) -exit scripts/check_views_sdc.tcl > $$log 2>&1 \
+	    && { echo "BAD INPUT MISSED: $${fault%%:*}"; exit 1; }; \
 	  grep "$${fault#*:}" $$log || { echo "BAD INPUT MISSED: $${fault%%:*}"; exit 1; }; \
 	  echo "BAD INPUT CAUGHT: $${fault%%:*}"; \
 	done
@@ -232,6 +238,7 @@ views: $(STAMPS)/eco3.done
 	    $(OPENROAD) flow/views_sdc.tcl -log $(FINAL_LOGS)/views_sdc_$$mode.log < /dev/null; \
 	done
 	cp $(FINAL)/6_final.gds $(VIEWS)/fec_decoder.gds
+	cp $(REPORTS)/scan_chains.txt $(VIEWS)/fec_decoder_scan_chains.txt
 	ODB=$(FINAL)/6_final.odb SPEF_DIR=$(SIGNOFF_SPEF) REPORTS=$(VIEWS) \
 	  $(OPENROAD) scripts/loop_report.tcl -log $(FINAL_LOGS)/loop_report.log < /dev/null
 	$(MAKE) --no-print-directory check-views
