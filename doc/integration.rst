@@ -4,125 +4,229 @@ Integration
 ``fec_decoder`` is placed in the chip as a hard macro between the frame synchronizer (west) and
 the frame processor (east), with its APB, scan, clock and reset pins on the north edge. Its
 function at the ports is given in :doc:`interface`, and its size and macro arrangement in
-:doc:`specification`.
+:doc:`specification`. The outline is 2235.84 x 1719.90 um.
 
-The block is not signed off. The RTL is frozen and the outline fixed (see
-:doc:`specification`). The state of the routed block and of each sign-off check is in the
-README and the run records.
+The block is not signed off. The state of the routed block and of each sign-off check is in the
+README and the run records. The figures below name the run that made them. Flow7, the run of
+record of ``make signoff``, gives the figures of the final block, and they replace those of
+flow6 here once it has ended.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the final block, the routed database after the second
-ECO round (``make eco``, the flow variant ``eco3``), into ``views/`` of the flow's work
-folder (``build/flow/views/`` by default). Each timing model is written in a session with
-only its own corner loaded, from the functional constraints without the input driving cell,
-which the model would otherwise count into every arc from an input. The models and the SPEF
-files use sign-off's extraction of the final block at their corner, so ``make views`` runs
-after ``signoff`` (as in ``make signoff``).
+``make views`` writes the views from the final block (the flow variant ``eco3``, after the
+third ECO round) into ``views/`` of the flow's work folder (``build/flow/views/`` by default).
+It reads sign-off's extraction of that block at each corner, so it runs after ``signoff``, as
+``make signoff`` does.
 
-=============== ====================================== ==========================================
-View            File                                   Content
-=============== ====================================== ==========================================
-GDS             ``fec_decoder.gds``                    Layout with the SRAM GDS merged
-LEF             ``fec_decoder.lef``                    Abstract with pins and blockages
-Liberty         ``fec_decoder_slow.lib``,              Timing model at ``slow_1p08V_125C`` and
-                ``fec_decoder_fast.lib``               ``fast_1p32V_m40C``
-Netlist         ``fec_decoder.v``                      Final netlist
-SPEF            ``fec_decoder_slow.spef``,             Sign-off's extraction at each corner
-                ``fec_decoder_fast.spef``
-SDC             ``fec_decoder.sdc``                    Both modes, chosen by ``SIGNOFF_MODE``
-=============== ====================================== ==========================================
+=============================== ================================================================
+File                            Content
+=============================== ================================================================
+``fec_decoder.gds``             Layout, with the layouts of the standard cells and SRAMs merged
+``fec_decoder.lef``             Abstract: pins, the TopMetal1 supply pins, and blockages on every
+                                layer up to TopMetal1
+``fec_decoder.v``               Final netlist, without cells that have no signal pin (fill,
+                                decap, tap), with the antenna diodes
+``fec_decoder_power.v``         The same netlist with supply connections, for LVS of the chip
+``fec_decoder_slow.lib``        Timing model at ``slow_1p08V_125C``
+``fec_decoder_fast.lib``        Timing model at ``fast_1p32V_m40C``
+``fec_decoder_slow.spef``       Sign-off's extraction at the slow corner (maximum RC)
+``fec_decoder_fast.spef``       Sign-off's extraction at the fast corner (minimum RC)
+``fec_decoder_func.sdc``        Constraints of the functional mode
+``fec_decoder_shift.sdc``       Constraints of the scan shift mode
+``fec_decoder_scan_chains.txt`` Scan chains, one line a flip-flop: chain number and instance, in
+                                order from ``scan_in``
+``loop_report.txt``             Worst path, logic levels and setup slack of each recursion loop
+                                at both corners
+=============================== ================================================================
 
-The kit's extraction rules have one corner, which sign-off scales to the slow and fast
-corners. There is no typical-corner model. The loop report of the radix-4 and check-node recursions
-(``make loop-report``) goes with the views.
+Each timing model is written in a session with only its own corner loaded, because with both
+corners loaded the fast model would take the slow corner's clock-to-output. A model reads the
+functional constraints without the input driving cell, which would otherwise be counted into
+every arc from an input. Its clock pins carry ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, which give the insertion from the clock pin to the earliest and
+latest flip-flop. Read one model at a time, for its own corner.
+
+Each SDC is generated from the block's own constraints by ``flow/views_sdc.tcl``. It holds
+every figure and object name literally and needs no other file. It is to be read with the
+netlist, the Liberty of the standard cells and SRAMs of one corner, and the SPEF of that corner,
+with propagated clocks (the file sets them). Recovery, removal and clock gating checks must be
+enabled in the timer (in OpenSTA ``sta_recovery_removal_checks_enabled`` and
+``sta_gated_clock_checks_enabled``). ``make views`` reads each file so in a plain OpenSTA
+session at each corner (``scripts/check_views_sdc.tcl``). The file must read without a
+warning, and the worst setup and hold slack, and the slack of every endpoint, must equal
+sign-off's within 1 ps plus the shift described under Port timing (at most 9 ps on flow6).
+
+The kit's extraction rules have one corner, which sign-off scales to the slow and fast corners.
+There is no model at the typical corner.
 
 Pins
 ----
 
-========================= ======== ========== ==============================================
-Interface                 Edge     Layer      Ports
-========================= ======== ========== ==============================================
-Symbol stream             West     Metal3     ``sym_valid``, ``sym_ready``, ``sym_data[19:0]``,
-                                              ``sym_last``
-Decoded stream            East     Metal3     ``dec_valid``, ``dec_ready``, ``dec_data[31:0]``,
-                                              ``dec_last``, ``dec_status[7:0]``
-APB                       North    Metal4     ``apb_*``
-Scan                      North    Metal4     ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,
-                                              ``scan_out[7:0]``
-Clocks and resets         North    Metal4     ``clk_core``, ``rst_core_n``, ``clk_apb``,
-                                              ``rst_apb_n``
-Supplies                  Top      TopMetal1  ``VDD``, ``VSS``
-========================= ======== ========== ==============================================
+Every signal pin is a rectangle of 0.2 um in x by 1.0 um in y at the die edge, so it reaches
+0.2 um into the block on the west and east edges and 1.0 um on the north edge. Positions are
+the pin centres along the edge, counted from the die's south-west corner. They are the same on
+flow6 and on flow7's placement.
 
-Signals use Metal1 to Metal5 inside the block. TopMetal2 is left free over the whole block.
+========================================== ===== ========= ==== ===========================
+Ports                                      Edge  Layer     Pins Position (um)
+========================================== ===== ========= ==== ===========================
+``sym_data[0]`` to ``[19]``                West  Metal3    20   y 162.96 to 595.14
+``sym_last``, ``sym_valid``, ``sym_ready`` West  Metal3    3    y 617.82, 640.50, 663.60
+``dec_status[0]`` to ``[7]``               East  Metal3    8    y 157.92 to 280.98
+``dec_data[0]`` to ``[31]``                East  Metal3    32   y 298.62 to 843.78
+``dec_last``, ``dec_valid``, ``dec_ready`` East  Metal3    3    y 861.42, 879.06, 896.70
+``apb_sel``, ``apb_enable``, ``apb_write`` North Metal2    3    x 1249.44, 1257.60, 1265.76
+``apb_addr[0]`` to ``[11]``                North Metal2    12   x 1273.92 to 1364.64
+``apb_wdata[0]`` to ``[31]``               North Metal2    32   x 1372.80 to 1628.16
+``apb_rdata[0]`` to ``[31]``               North Metal2    32   x 1636.32 to 1891.20
+``apb_ready``, ``apb_slverr``              North Metal2    2    x 1899.36, 1907.52
+``clk_apb``, ``rst_apb_n``                 North Metal2    2    x 1916.16, 1924.32
+``clk_core``, ``rst_core_n``               North Metal2    2    x 1932.48, 1940.64
+``scan_mode``, ``scan_en``                 North Metal2    2    x 1948.80, 1956.96
+``scan_in[0]`` to ``[7]``                  North Metal2    8    x 1965.12 to 2022.72
+``scan_out[0]`` to ``[7]``                 North Metal2    8    x 2031.36 to 2088.96
+``VDD``, ``VSS``                           Top   TopMetal1 89   See Power
+========================================== ===== ========= ==== ===========================
 
-Power
------
-
-The supply pins are the block's TopMetal1 straps, VDD and VSS pairs running north to south
-across the core. The chip must feed them from TopMetal2 straps that cross them, with vias at
-the crossings. The static drop limit of 3% per rail is spent entirely inside the block,
-counted from its TopMetal1 pins, so the chip's drop up to those pins comes from the chip's own
-budget.
+Bus bits run in index order, bit 0 at the lowest position. The spacing is 22.75 um on the west
+edge, 17.59 um on the east edge and 8.16 to 8.25 um on the north edge. The abstract blocks
+Metal1 to TopMetal1 over the block from y 10.71 um up, so the chip reaches each pin from
+outside the die edge on the pin's own layer. TopMetal2 is free over the whole block.
 
 Clocks
 ------
 
-============= ========= ============ ===================================================
-Clock         func      shift        Note
-============= ========= ============ ===================================================
-``clk_core``  137.5 MHz 25 MHz       Symbol and decoded streams
-``clk_apb``   50 MHz    25 MHz       APB
-============= ========= ============ ===================================================
+============= ========= ========= =====================================================
+Clock         func      shift     Registers
+============= ========= ========= =====================================================
+``clk_core``  7.272 ns  40 ns     Symbol and decoded streams, and both decoders
+``clk_apb``   20 ns     40 ns     APB
+============= ========= ========= =====================================================
 
 The two clocks are asynchronous, and the chip need not balance them or keep any phase between
-them. All crossings are inside the block. Each stream port is timed against ``clk_core`` at the
-port registers, and APB against ``clk_apb``.
+them. Every crossing is inside the block. Each clock has one tree inside the block, whose
+insertion the chip's tree must balance against. The table gives the insertion from the clock
+pin to the flip-flops' clock pins (the SRAM clock pins aside) with an ideal edge at the pin, as
+printed by ``make views``, and sign-off's mean arrival, which counts from a ``sg13g2_buf_4``
+driving the pin. Flow6's block after its third ECO round (``eco3``) gave these, with
+sign-off's extraction of it.
+
+============= ================= ========== ================ ================= =============
+Clock         Corner            Mean       Flip-flops (ns)  Sign-off's mean   Pin load
+============= ================= ========== ================ ================= =============
+``clk_core``  slow_1p08V_125C   3.966 ns   3.498 to 4.976   4.171 ns          0.112 pF
+``clk_core``  fast_1p32V_m40C   1.685 ns   1.497 to 2.139   1.743 ns          0.094 pF
+``clk_apb``   slow_1p08V_125C   0.895 ns   0.849 to 0.958   1.048 ns          0.071 pF
+``clk_apb``   fast_1p32V_m40C   0.383 ns   0.370 to 0.414   0.430 ns          0.062 pF
+============= ================= ========== ================ ================= =============
+
+The skew of ``clk_core`` over all its flip-flops is 1.477 ns at the slow corner in sign-off's
+figure for that block. The registers of the stream ports lie within 0.564 ns of the mean at the
+slow corner, against sign-off's limit of 0.5 ns, which is listed as open.
+
+Port timing
+-----------
+
+Every port budget counts from the mean clock arrival at the block's flip-flops. The chip
+therefore meets the budgets when the neighbour's registers are clocked at the block's mean
+arrival: the chip's tree must reach ``clk_core`` at the block's pin earlier than the frame
+synchronizer's and frame processor's registers by the mean insertion of the table above, at
+both corners. A neighbour clocked later than the block's mean by some amount takes that amount
+from an input budget and adds it to an output budget, and the reverse for hold. The timing
+models carry the insertion to each port register in their arcs, so the chip's own timing with
+the models needs no allowance of its own.
+
+The internal budget is the period less the external delay and the 220 ps setup uncertainty.
+The minimum external delay is 0 ns on all ports, and the hold uncertainty is 50 ps. The
+shipped SDC names one reference register for each clock, the register nearest the mean arrival
+at both corners (``u_turbo.u_output.buffer[9][6]`` for ``clk_core`` and
+``u_apb_registers.length_errors[8]`` for ``clk_apb`` on flow6's ``eco3``). Its arrival
+differs from the mean by 7 ps at the slow corner and 8 ps at the fast corner for ``clk_core``,
+and by under 1 ps for ``clk_apb``. Sign-off takes the register nearest the mean at each corner
+alone, which is why port paths in the shipped file differ from sign-off's by up to that much.
+
+============================ ======= =========== ========== ============== ========= =======
+Ports                        Mode    Clock       External   Internal       Driver    Load
+============================ ======= =========== ========== ============== ========= =======
+``sym_*`` in and out         both    clk_core    2.9 ns     4.152 ns       buf_4     10 fF
+``dec_*`` in and out         both    clk_core    3.3 ns     3.752 ns       buf_4     40 fF
+``apb_*`` in and out         both    clk_apb     10 ns      9.78 ns        buf_4     20 fF
+``scan_*`` in and out        shift   per chain   10 ns      29.78 ns       buf_4     20 fF
+============================ ======= =========== ========== ============== ========= =======
+
+The internal budgets are those of the functional periods. In the shift mode the stream and APB
+ports keep their external delays at the 40 ns period. The driver is the kit's
+``sg13g2_buf_4``, also on the clock and reset pins. The reset pins are asynchronous and have no
+port budget. In the block, paths from them are bounded to one ``clk_core`` period without clock
+latency.
+
+Power
+-----
+
+The supply pins are the block's TopMetal1 straps, running north to south over the whole core
+height (y 10.71 um to 1709.19 um): 44 VDD straps and 44 VSS straps, 2.2 um wide, alternating
+at 25.2 um, so that straps of one net lie 50.4 um apart. The first, a VSS strap, starts at
+x 22.58 um, and the last, a VDD strap, at x 2214.98 um. One more VSS strap, 1.64 um wide, runs
+from y 1583.19 um to 1708.78 um at x 798.82 um. The chip must feed them from
+TopMetal2 straps that cross them, with TopVia2 at the crossings. The block uses no TopMetal2.
+
+The specification allows a static drop of 3% on each rail. The block's own drop, from its
+TopMetal1 pins with every pin shape held at the supply and the workload's power at the typical
+corner, is 0.088% (1.06 mV) on VDD and 0.080% (0.96 mV) on VSS on flow6's final block of
+``make signoff`` (``eco2``), the last run with sign-off's ``ir`` check. The block thus leaves 2.91% of each rail to the chip, from the
+chip's supply to the block's TopMetal1 pins. Note that the block's sign-off limit counts the
+whole 3% at the block's level, so it does not hold the block to its share.
+
+Scan
+----
+
+``scan_mode`` and ``scan_en`` must be held at 0 in functional use. In test, ``scan_mode`` is 1,
+the reset pins act directly on the flip-flops past the synchronizers, and both clocks are
+driven at 25 MHz. ``scan_en`` is 1 while shifting, which also opens every clock gate, and 0 for
+capture. The reset pins must be held high while shifting.
+
+============ ======================= ============== =========================================
+Chain        Ports                   Clock          Flip-flops (flow7's stitching)
+============ ======================= ============== =========================================
+0 to 6       ``scan_in[n]``,         ``clk_core``   1,819 each in chains 0, 1, 2, 4 and 5;
+             ``scan_out[n]``                        1,818 each in chains 3 and 6
+7            ``scan_in[7]``,         ``clk_apb``    199
+             ``scan_out[7]``
+============ ======================= ============== =========================================
+
+``fec_decoder_scan_chains.txt`` lists each chain in order. The SRAMs are on no chain, and their
+BIST ports are tied off inside the block. ``tb/scan/run_scan.sh`` shifts a pattern through
+every chain of the final netlist and checks that it leaves after exactly the chain's length.
+It stubs the SRAMs with models whose read data is unknown, so it covers shift only and not
+capture from an SRAM.
 
 Resets
 ------
 
 Both resets are active low, asserted asynchronously and released inside the block through
 two-stage synchronizers. They may be asserted and released in any order, and each may be
-asserted alone. While ``rst_core_n`` is low, ``sym_ready`` and ``dec_valid`` are low. After
-either reset ends, ``sym_ready`` stays low until the core holds the configuration. The outcome
-of each reset alone is given in :doc:`interface` (Clock domains and resets). Each reset must be
-held low for at least two cycles of both clocks, with both clocks running, because each
-domain also clears its side of the handshakes on the other domain's reset.
+asserted alone. Each reset must be held low for at least two cycles of both clocks, with both
+clocks running, because each domain also clears its side of the handshakes on the other
+domain's reset.
 
-Scan
-----
+While ``rst_core_n`` is low, the core drops its codewords and lowers ``sym_ready`` and
+``dec_valid``, and the APB registers keep their values. While ``rst_apb_n`` is low, CONFIG
+returns to its reset value and ``apb_ready`` is low, and codewords in the core finish under
+their configuration. After either reset ends, ``sym_ready`` stays low until the core holds a
+full copy of CONFIG, and an APB access waits with ``apb_ready`` low for at most four
+``clk_apb`` cycles after ``rst_apb_n`` rises. The full outcome of each reset is given in
+:doc:`interface` (Clock domains and resets).
 
-``scan_mode`` and ``scan_en`` must be held at 0 in functional use. In test, ``scan_mode`` is 1,
-the reset pins act directly on the registers, and both clocks are driven at 25 MHz. The chains
-are as follows.
+Estimates
+---------
 
-=================================== ============== ===========
-Ports                               Clock          Registers
-=================================== ============== ===========
-``scan_in[6:0]``, ``scan_out[6:0]`` ``clk_core``   Core domain
-``scan_in[7]``, ``scan_out[7]``     ``clk_apb``    APB domain
-=================================== ============== ===========
+The following figures rest on a view of the SRAMs other than a characterized one at the
+corner in question, and are estimates:
 
-The chain lengths are not known yet. The SRAMs are not reachable from scan.
-
-Port timing
------------
-
-An external delay counts from the mean clock arrival at the block's port registers. The
-internal budget is the period less the external delay and the 220 ps setup uncertainty. The
-minimum external delay is 0 ns on all ports, and the hold uncertainty is 50 ps.
-
-============================ ======= =========== ========== ============== ========= =======
-Ports                        Mode    Clock       External   Internal       Driver    Load
-============================ ======= =========== ========== ============== ========= =======
-``sym_*`` in and out         func    clk_core    2.9 ns     4.15 ns        buf_4     10 fF
-``dec_*`` in and out         func    clk_core    3.3 ns     3.75 ns        buf_4     40 fF
-``apb_*`` in and out         func    clk_apb     10 ns      9.78 ns        buf_4     20 fF
-``scan_*`` in and out        shift   per chain   10 ns      29.78 ns       buf_4     20 fF
-============================ ======= =========== ========== ============== ========= =======
-
-The driver is the kit's ``sg13g2_buf_4``. The reset pins are asynchronous and have no port
-budget. In the block, paths from them are bounded to 7.272 ns.
+- Timing at the fast corner uses the SRAMs' ``fast_1p32V_m55C`` models, because the kit has no
+  SRAM model at -40 C. This covers the fast timing model and the fast-corner slacks.
+- The static drop and the power take the SRAMs' currents from their typical models, at the
+  supply pins of their abstract. The SRAMs' inner supply grid is not part of the analysis.
+- Timing inside the SRAMs comes from their Liberty models, which are not extracted from their
+  layout.
