@@ -145,7 +145,8 @@ def check_lef(lef, netlist, size, failures):
         if use == "SIGNAL":
             for layer in layers:
                 signal_layers[layer] = signal_layers.get(layer, 0) + 1
-    print("lef: %d signal pins of %d ports, by layer %s" % (len(pins) - 2, len(ports), signal_layers))
+    signals = sum(1 for use, _ in pins.values() if use == "SIGNAL")
+    print("lef: %d signal pins of %d ports, by layer %s" % (signals, len(ports), signal_layers))
     if "OBS" not in text:
         failures.append("lef: no blockages")
 

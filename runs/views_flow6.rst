@@ -1,0 +1,89 @@
+Hand-off views on flow6
+=======================
+
+``make views`` and ``make bad-views`` ran on flow6's block after its third ECO round
+(``eco3``) with sign-off's extraction of that block (``signoff run --only
+parasitics,slack,electrical,clocks``, the run that measured setup -0.388 ns). The work folder
+held links to flow6's results and to that sign-off run, and the runs used 2 threads. ``make
+views`` took 12 min 48 s.
+
+Netlist and SPEF
+----------------
+
+The views had shipped the flow's ``6_final.v``, which leaves out the antenna diodes. Sign-off's
+SPEF names their pins, so OpenSTA warned on reading it with that netlist::
+
+   Warning 1648: ... slow_1p08V_125C.spef line 4539282, instance ANTENNA_103:A not found.
+   Warning 1650: ... slow_1p08V_125C.spef line 4539289, net ANTENNA_103 not found.
+
+and left 13 drivers partly unannotated. ``flow/views.tcl`` now writes the netlist from the
+final block, without only the cells that have no signal pin, and a second one with supply
+connections. With it the SPEF reads without a warning, and the 995 drivers that stay
+unannotated drive nothing (958 ``clkload*`` cells of the clock tree, the 21 unread
+``apb_wdata`` bits and 16 unused SRAM outputs).
+
+Shipped constraints
+-------------------
+
+The project's SDC sources the sign-off command's helper and places every port delay at the
+register nearest the mean clock arrival, found in the session. ``flow/views_sdc.tcl`` runs it
+on the final block with both corners loaded and writes each mode again with literal figures,
+the reference registers by name and the comments that go with each constraint. With both
+corners loaded, one register serves both, where sign-off's sessions choose one a corner:
+
+============ ======================================== ==================== =================
+Clock        Reference register (clock pin)           Slow: arrival, mean  Fast: arrival, mean
+============ ======================================== ==================== =================
+``clk_core`` ``u_turbo.u_output.buffer[9][6]``        4.164, 4.171 ns      1.751, 1.743 ns
+``clk_apb``  ``u_apb_registers.length_errors[8]``     1.048, 1.048 ns      0.430, 0.430 ns
+============ ======================================== ==================== =================
+
+``scripts/check_views_sdc.tcl`` read each file in ``sta`` with the views alone:
+
+====== ====== ========== ========= ========= ========== =========
+Mode   Corner Setup (ns) Hold (ns) Endpoints Largest    Tolerance
+                                             difference
+====== ====== ========== ========= ========= ========== =========
+func   slow   -0.3876    0.1362    55,857    0.0080 ns  0.009 ns
+func   fast   2.5327     0.0277    55,857    0.0090 ns  0.010 ns
+shift  slow   24.1188    0.1362    54,314    0.0080 ns  0.009 ns
+shift  fast   27.7252    0.0276    54,314    0.0090 ns  0.010 ns
+====== ====== ========== ========= ========= ========== =========
+
+Sign-off's figures are the same within 0.1 ps, except fast setup in func (2.5418 ns), whose
+worst path is a port path and moves with the reference register. Of the 55,857 endpoints at the fast corner,
+55,503 had the same slack, 151 differed by under 1 ps (``clk_apb`` paths) and 203 by 8 to 9 ps
+(``clk_core`` port paths). All four checks passed, each with every file read without a warning.
+
+``make bad-views`` raised ``sym_*`` from 2.9 to 3.0 ns in a copy of the functional SDC. The
+worst setup and hold slacks did not move (-0.3876 and 0.1362 ns), and the check failed only
+on the endpoint comparison (51 endpoints apart, by up to 0.108 ns). A copy that names
+``sym_end`` for ``sym_last`` failed on two ``Warning 366`` lines and on 4 endpoints that lost
+their constraint.
+
+Layout and abstract
+-------------------
+
+``scripts/check_layout_views.py`` found the kit's geometry in all three SRAMs, with XOR of
+each SRAM cell against the kit's own GDS empty on all 27 layers. The merged cells are not the
+kit's cells, though. The three SRAM GDS files share subcell names (bit cells, taps, their
+periphery) with different content, such as via cells of other names. The GDS merge reads each
+file into one layout, which adds every version of a shared cell to it, so a shared cell holds
+all three versions on top of each other: 7,797 repeated shapes and instances below the
+256x32 and 256x48 macros, and 7,406 below the 256x64. Sign-off's DRC treats the SRAMs as black
+boxes, and its LVS found no macro that differs from its own GDS. The geometry is unchanged, so
+the shipped file stays the one that sign-off checked. The four cells that stay empty are empty
+in the kit's files too.
+
+The abstract has all 169 signal pins (103 on Metal2 on the north edge, 66 on Metal3 on the
+west and east edges), VDD on 44 and VSS on 45 TopMetal1 shapes, and blockages on Metal1 to
+TopMetal1. ``write_abstract_lef`` writes the supply pins itself. ``make bad-views`` emptied the
+256x32 SRAM in a copy of the GDS and removed VDD from a copy of the LEF, and the check failed
+on each.
+
+Not run
+-------
+
+The views were not made on a block of ``make signoff``: flow6's own ``make signoff`` ended at
+``eco2``, and flow7 had not reached its final block. The timing models were not read back in a
+chip-level session.
