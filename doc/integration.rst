@@ -57,8 +57,12 @@ session at each corner (``scripts/check_views_sdc.tcl``). The file must read wit
 warning, and the worst setup and hold slack, and the slack of every endpoint, must equal
 sign-off's within 1 ps plus the shift described under Port timing (at most 9 ps on flow6).
 
-The kit's extraction rules have one corner, which sign-off scales to the slow and fast corners.
-There is no model at the typical corner.
+The block was timed, and its models written, with the standard-cell Liberty of the flow's
+platform (``sg13g2_stdcell``, revision 0.1.3) and the SRAM Liberty of the kit. The kit's own
+standard-cell Liberty on this machine is revision 0.1.4, whose delay tables differ, so the chip
+must use the same revision as the block or time the block again with its own. The kit's
+extraction rules have one corner, which sign-off scales to the slow and fast corners. There is
+no model at the typical corner.
 
 Pins
 ----
