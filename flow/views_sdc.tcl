@@ -1,5 +1,5 @@
-# Shipped constraints of one mode, with literal figures and object names, from the project's
-# SDC as sign-off reads it on the final block with both corners loaded.
+# The shipped file can't source sign-off's helper, so the project's SDC runs here on the final
+# block, with both corners loaded so that one reference register serves both.
 set mode $::env(VIEW_MODE)
 set out $::env(VIEWS)/fec_decoder_$mode.sdc
 set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}

@@ -1,6 +1,3 @@
-"""Checks the shipped layout and abstract: the SRAM layouts are merged into the GDS whole,
-no cell of it is empty, and the LEF has every port and the supply pins on TopMetal1."""
-
 import os
 import re
 import sys
@@ -13,7 +10,6 @@ SRAM_GDS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs
 
 
 def instanced_cells(netlist):
-    """Cell names and instance counts of the netlist's top module."""
     counts = {}
     with open(netlist) as source:
         for line in source:
@@ -24,7 +20,6 @@ def instanced_cells(netlist):
 
 
 def layers_apart(layout, name, kit):
-    """The layers on which the macro's flattened geometry in the layout differs from the kit's."""
     store = kdb.DeepShapeStore()
     infos = {str(kit.get_info(index)): kit.get_info(index) for index in kit.layer_indexes()}
     infos.update({str(layout.get_info(index)): layout.get_info(index) for index in layout.layer_indexes()})
@@ -48,7 +43,7 @@ def top_ports(netlist):
         text = source.read()
     body = text[text.index("module " + TOP):]
     body = body[:body.index("endmodule")]
-    for direction, width, names in re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*([^;]+);", body, re.M):
+    for _, width, names in re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*([^;]+);", body, re.M):
         for name in names.split(","):
             name = name.strip().lstrip("\\")
             if not width:
@@ -87,7 +82,9 @@ def check_gds(gds, netlist, failures):
         placed = sum(1 for instance in top.each_inst() if instance.cell.name == name)
         reference = kdb.Layout()
         reference.read(os.path.join(SRAM_GDS, name + ".gds"))
-        kit = reference.cell(name)
+        if reference.cell(name) is None:
+            failures.append("gds: the kit's file for %s has no cell of that name" % name)
+            continue
         kit_empty.update(cell.name for cell in reference.each_cell() if cell.is_empty())
         apart = layers_apart(layout, name, reference)
         status = "pass" if not apart and placed == counts[name] else "FAIL"
@@ -167,7 +164,6 @@ def check(gds, lef, netlist):
 
 
 def plant_faults(gds, lef, netlist, work):
-    """Writes a GDS with one SRAM emptied and a LEF without its VDD pin."""
     os.makedirs(work, exist_ok=True)
     layout = kdb.Layout()
     layout.read(gds)

@@ -1,5 +1,3 @@
-# A shipped SDC, read in a plain OpenSTA session with the views at one corner, must read
-# without a warning and give the slacks of sign-off's timing of the same block.
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set views $::env(VIEWS)
