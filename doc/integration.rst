@@ -173,7 +173,10 @@ height (y 10.71 um to 1709.19 um): 44 VDD straps and 44 VSS straps, 2.2 um wide,
 at 25.2 um, so that straps of one net lie 50.4 um apart. The first, a VSS strap, starts at
 x 22.58 um, and the last, a VDD strap, at x 2214.98 um. One more VSS strap, 1.64 um wide, runs
 from y 1583.19 um to 1708.78 um at x 798.82 um. The chip must feed them from
-TopMetal2 straps that cross them, with TopVia2 at the crossings. The block uses no TopMetal2.
+TopMetal2 straps that cross them, with TopVia2 at the crossings. In OpenROAD this is a macro
+grid over the block's instance with only ``add_pdn_connect`` between TopMetal1 and TopMetal2.
+A TopVia2 needs 1.9 um of TopMetal1 (a 0.9 um cut with 0.5 um enclosure), so the 1.64 um VSS
+strap takes none. It is joined to the others inside the block. The block uses no TopMetal2.
 
 The specification allows a static drop of 3% on each rail. The block's own drop, from its
 TopMetal1 pins with every pin shape held at the supply and the workload's power at the typical

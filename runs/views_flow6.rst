@@ -81,6 +81,13 @@ TopMetal1. ``write_abstract_lef`` writes the supply pins itself. ``make bad-view
 256x32 SRAM in a copy of the GDS and removed VDD from a copy of the LEF, and the check failed
 on each.
 
+A top-level trial outside the repository placed the abstract in a 2600 x 2100 um die with
+TopMetal2 straps 5 um wide at a pitch of 60 um, and joined them to the block by a macro grid
+with ``add_pdn_connect`` alone. ``pdngen`` put 1,232 vias on VDD and 1,276 on VSS, and none on
+the 1.64 um VSS strap, which is narrower than a TopVia2 with its enclosure::
+
+   [WARNING PDN-0110] No via inserted between TopMetal1 and TopMetal2 at (978.8200, 1773.1900) - (980.4600, 1774.5600) on VSS
+
 Not run
 -------
 
