@@ -50,6 +50,7 @@ Since flow6, synthesis keeps the RTL's register names and encoding, and sign-off
 
 - `signoff`, the installed sign-off command, configured in `signoff/`; only its SIGNOFF PASS signs the block off
 - OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang` built in)
+- OpenSTA (`sta`), which reads the shipped constraints with the views alone
 - Verilator, and Icarus Verilog for the four-state checks
 - KLayout and its Python module
 - Python 3 with numpy
