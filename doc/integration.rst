@@ -125,7 +125,8 @@ Clock         Corner            Mean       Flip-flops (ns)  Sign-off's mean   Pi
 ``clk_apb``   fast_1p32V_m40C   0.383 ns   0.370 to 0.414   0.430 ns          0.062 pF
 ============= ================= ========== ================ ================= =============
 
-The skew of ``clk_core`` over all its flip-flops is 1.477 ns at the slow corner in sign-off's
+The fast rows are estimates, because the SRAMs' clock pins load the tree with their -55 C
+model there (see Estimates). The skew of ``clk_core`` over all its flip-flops is 1.477 ns at the slow corner in sign-off's
 figure for that block. The registers of the stream ports lie within 0.564 ns of the mean at the
 slow corner, against sign-off's limit of 0.5 ns, which is listed as open.
 
@@ -178,10 +179,11 @@ grid over the block's instance with only ``add_pdn_connect`` between TopMetal1 a
 A TopVia2 needs 1.9 um of TopMetal1 (a 0.9 um cut with 0.5 um enclosure), so the 1.64 um VSS
 strap takes none. It is joined to the others inside the block. The block uses no TopMetal2.
 
-The specification allows a static drop of 3% on each rail. The block's own drop, from its
-TopMetal1 pins with every pin shape held at the supply and the workload's power at the typical
-corner, is 0.088% (1.06 mV) on VDD and 0.080% (0.96 mV) on VSS on flow6's final block of
-``make signoff`` (``eco2``), the last run with sign-off's ``ir`` check. The block thus leaves 2.91% of each rail to the chip, from the
+The specification allows a static drop of 3% on each rail. The block's own drop is counted from
+its TopMetal1 pins, with every pin shape held at the supply, at the workload's power at the
+typical corner. On flow6's final block of ``make signoff`` (``eco2``), the last run with
+sign-off's ``ir`` check, it was 0.088% (1.06 mV) on VDD and 0.080% (0.96 mV) on VSS, both
+estimates (see Estimates). The block thus leaves 2.91% of each rail to the chip, from the
 chip's supply to the block's TopMetal1 pins. Note that the block's sign-off limit counts the
 whole 3% at the block's level, so it does not hold the block to its share.
 
