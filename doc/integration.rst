@@ -126,9 +126,10 @@ Clock         Corner            Mean       Flip-flops (ns)  Sign-off's mean   Pi
 ============= ================= ========== ================ ================= =============
 
 The fast rows are estimates, because the SRAMs' clock pins load the tree with their -55 C
-model there (see Estimates). The skew of ``clk_core`` over all its flip-flops is 1.477 ns at the slow corner in sign-off's
-figure for that block. The registers of the stream ports lie within 0.564 ns of the mean at the
-slow corner, against sign-off's limit of 0.5 ns, which is listed as open.
+model there (see Estimates). The skew of ``clk_core`` over all its flip-flops is 1.477 ns at
+the slow corner in sign-off's figure for that block. The registers of the stream ports lie
+within 0.564 ns of the mean at the slow corner, against sign-off's limit of 0.5 ns, which is
+listed as open.
 
 Port timing
 -----------
@@ -173,9 +174,10 @@ The supply pins are the block's TopMetal1 straps, running north to south over th
 height (y 10.71 um to 1709.19 um): 44 VDD straps and 44 VSS straps, 2.2 um wide, alternating
 at 25.2 um, so that straps of one net lie 50.4 um apart. The first, a VSS strap, starts at
 x 22.58 um, and the last, a VDD strap, at x 2214.98 um. One more VSS strap, 1.64 um wide, runs
-from y 1583.19 um to 1708.78 um at x 798.82 um. The chip must feed them from
-TopMetal2 straps that cross them, with TopVia2 at the crossings. In OpenROAD this is a macro
-grid over the block's instance with only ``add_pdn_connect`` between TopMetal1 and TopMetal2.
+from y 1583.19 um to 1708.78 um at x 798.82 um. The straps are the same on flow6 and on flow7's
+placement. The chip must feed them from TopMetal2 straps that cross them, with TopVia2 at the
+crossings. In OpenROAD this is a macro grid over the block's instance with only
+``add_pdn_connect`` between TopMetal1 and TopMetal2.
 A TopVia2 needs 1.9 um of TopMetal1 (a 0.9 um cut with 0.5 um enclosure), so the 1.64 um VSS
 strap takes none. It is joined to the others inside the block. The block uses no TopMetal2.
 
