@@ -60,7 +60,8 @@ if {![dict size $expected]} {
 
 # The shipped file names one reference register a clock for both corners, where sign-off
 # takes the register nearest the mean at each corner. Port paths move by the difference
-# in arrival between the two, so the tolerance is that difference and 1 ps.
+# in arrival between the two, so the tolerance is that difference and 1 ps. A difference
+# over 20 ps fails, so that a reference register far from the mean can't widen it.
 set channel [open $sdc]
 set shipped [regexp -all -inline {\-clock (\S+) -reference_pin \[get_pins \{([^\}]*)\}\]} [read $channel]]
 close $channel
@@ -76,6 +77,9 @@ foreach {-> clock pin_name} [lsort -unique -stride 3 $shipped] {
   set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
   set difference [expr {$arrival - [dict get $signoff_references $clock]}]
   puts [format "%-5s %-5s %s: reference %.4f ns, sign-off's %.4f ns" $mode $corner $clock $arrival [dict get $signoff_references $clock]]
+  if {abs($difference) > 0.020} {
+    lappend failures "$clock: the reference register lies [format %.1f [expr {$difference * 1000}]] ps from sign-off's"
+  }
   set shift [expr {max($shift, abs($difference))}]
 }
 set tolerance [expr {$tolerance + $shift}]
