@@ -198,14 +198,18 @@ bad-inputs: $(STAMPS)/eco3.done
 	ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/measure_targets_bad.tcl -log $(FINAL_LOGS)/measure_targets_bad.log < /dev/null
 	$(MAKE) --no-print-directory bad-views
 
-# the view checks on planted faults: an emptied SRAM, an abstract without VDD, a budget
-# changed in a shipped SDC and a port name that matches nothing
+# the view checks on planted faults: an emptied SRAM, an abstract without VDD, and in a
+# shipped SDC a budget changed, a port name that matches nothing and a reference register
+# far from the mean (the reset synchronizer's)
 bad-views:
 	$(PYTHON_EXE) scripts/check_layout_views.py --bad $(VIEWS)
 	mkdir -p $(VIEWS)/bad
 	sed 's/ -max 2.9 / -max 3.0 /' $(VIEWS)/fec_decoder_func.sdc > $(VIEWS)/bad/budget.sdc
 	sed 's/sym_last/sym_end/' $(VIEWS)/fec_decoder_func.sdc > $(VIEWS)/bad/unmatched.sdc
-	for fault in "budget:endpoints differ from sign-off" "unmatched:FAIL func slow: sdc: Warning"; do \
+	sed 's#-clock clk_core -reference_pin \[get_pins {[^}]*}\]#-clock clk_core -reference_pin [get_pins {u_core_reset.stage2$$_DFF_PN0_/CLK}]#' \
+	  $(VIEWS)/fec_decoder_func.sdc > $(VIEWS)/bad/reference.sdc
+	for fault in "budget:endpoints differ from sign-off" "unmatched:FAIL func slow: sdc: Warning" \
+	  "reference:the reference register lies"; do \
 	  log=$(VIEWS)/bad/$${fault%%:*}.log; \
 	  CHECK_SDC=$(VIEWS)/bad/$${fault%%:*}.sdc CHECK_MODE=func CHECK_CORNER=slow VIEWS=$(VIEWS) SIGNOFF_OUT=$(SIGNOFF_OUT) \
 	    sta -no_splash -threads $(NUM_CORES) -exit scripts/check_views_sdc.tcl > $$log 2>&1 \

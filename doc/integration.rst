@@ -55,7 +55,8 @@ enabled in the timer (in OpenSTA ``sta_recovery_removal_checks_enabled`` and
 ``sta_gated_clock_checks_enabled``). ``make views`` reads each file so in a plain OpenSTA
 session at each corner (``scripts/check_views_sdc.tcl``). The file must read without a
 warning, and the worst setup and hold slack, and the slack of every endpoint, must equal
-sign-off's within 1 ps plus the shift described under Port timing (at most 9 ps on flow6).
+sign-off's within 1 ps plus the shift described under Port timing, which must itself stay
+under 20 ps (it was at most 9 ps on flow6).
 
 The block was timed, and its models written, with the standard-cell Liberty of the flow's
 platform (``sg13g2_stdcell``, revision 0.1.3) and the SRAM Liberty of the kit. The kit's own

@@ -59,7 +59,9 @@ worst path is a port path and moves with the reference register. Of the 55,857 e
 worst setup and hold slacks did not move (-0.3876 and 0.1362 ns), and the check failed only
 on the endpoint comparison (51 endpoints apart, by up to 0.108 ns). A copy that names
 ``sym_end`` for ``sym_last`` failed on two ``Warning 366`` lines and on 4 endpoints that lost
-their constraint.
+their constraint. A copy whose ``clk_core`` delays count from the reset synchronizer's
+second stage, 210.5 ps later than sign-off's reference register at the slow corner, failed on
+that distance and on 97 endpoints.
 
 Layout and abstract
 -------------------
