@@ -40,5 +40,5 @@ the overflow column gives global routing's overflow. Flow2 and flow3 carry the f
 td), :doc:`place_run1` (run1, cts1), :doc:`route1`, :doc:`cts_trials` and :doc:`flow3`
 (flow2, flow3), :doc:`flow4` (flow4, flow5) and :doc:`flow6`. The synthesis trials for sign-off's RTL
 comparison are in :doc:`rtl_trials`, and the first hand-off views with their checks, made on
-flow6's ``eco3``, in :doc:`views_flow6`. Flow4's rows after routing are sign-off's timing; the ECO
+flow6's ``eco3`` and flow7's routed block, in :doc:`views_flow6`. Flow4's rows after routing are sign-off's timing; the ECO
 rounds are stages on the routed database, with the commit of their scripts.

@@ -1,5 +1,5 @@
-Hand-off views on flow6
-=======================
+Hand-off views on flow6 and flow7
+=================================
 
 ``make views`` and ``make bad-views`` ran on flow6's block after its third ECO round
 (``eco3``) with sign-off's extraction of that block (``signoff run --only
@@ -90,9 +90,32 @@ the 1.64 um VSS strap, which is narrower than a TopVia2 with its enclosure::
 
    [WARNING PDN-0110] No via inserted between TopMetal1 and TopMetal2 at (978.8200, 1773.1900) - (980.4600, 1774.5600) on VSS
 
+Flow7's routed block
+--------------------
+
+The same runs followed on flow7's routed block before its ECO rounds (``base``), with
+``signoff_base``, the run of record's own extraction and timing of it. ``make views`` took
+13 min 22 s. The reference registers were ``u_turbo.u_siso.u_buffer.entry[2][520]`` for
+``clk_core`` (4.143 ns at slow, 1.725 ns at fast) and ``u_apb_registers.codewords[12]`` for
+``clk_apb``, each within 1 ps of the mean at both corners and of sign-off's own.
+
+====== ====== ========== ========= ========= ========== =========
+Mode   Corner Setup (ns) Hold (ns) Endpoints Largest    Tolerance
+                                             difference
+====== ====== ========== ========= ========= ========== =========
+func   slow   -0.3456    -0.1334   56,197    0.0004 ns  0.001 ns
+func   fast   2.7405     -0.1905   56,197    0.0008 ns  0.002 ns
+shift  slow   24.4209    -0.1334   54,633    0.0004 ns  0.001 ns
+shift  fast   27.8362    -0.1905   54,633    0.0008 ns  0.002 ns
+====== ====== ========== ========= ========= ========== =========
+
+Every worst slack was within 0.7 ps of sign-off's. The layout check passed as on flow6, and
+``make bad-views`` caught all five faults: 49 endpoints apart for the changed budget, and a
+reference register 258.7 ps from sign-off's.
+
 Not run
 -------
 
-The views were not made on a block of ``make signoff``: flow6's own ``make signoff`` ended at
-``eco2``, and flow7 had not reached its final block. The timing models were not read back in a
-chip-level session.
+The views were not made on a final block of ``make signoff``: flow6's own ``make signoff``
+ended at ``eco2``, and flow7 had not reached its final block. The timing models were read by
+OpenSTA without a warning, but not compared with the block in a chip-level session.
