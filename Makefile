@@ -182,8 +182,8 @@ signoff: $(STAMPS)/eco3.done
 scan-shift: $(STAMPS)/eco3.done
 	SCAN_DIR=$(WORK)/scan_shift tb/scan/run_scan.sh $(FINAL)/6_final.v $(REPORTS)/scan_chains.txt
 
-reset-x:
-	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh
+reset-x: $(STAMPS)/eco3.done
+	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh $(FINAL)/6_final.v
 
 targets: $(STAMPS)/eco3.done
 	ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef START_ODB=$(RESULTS)/3_1_place_gp_skip_io.odb \
@@ -194,7 +194,7 @@ targets: $(STAMPS)/eco3.done
 # when its check caught the fault.
 bad-inputs: $(STAMPS)/eco3.done
 	SCAN_DIR=$(WORK)/scan_shift tb/scan/run_scan.sh --bad $(FINAL)/6_final.v $(REPORTS)/scan_chains.txt
-	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh --bad
+	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh --bad $(FINAL)/6_final.v
 	ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/measure_targets_bad.tcl -log $(FINAL_LOGS)/measure_targets_bad.log < /dev/null
 
 # hand-off views: layout, abstract, timing models by corner, netlist, parasitics, constraints
