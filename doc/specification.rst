@@ -486,9 +486,9 @@ Check                           What it shows                                Run
                                 ``apb_ready``, ``apb_slverr``) is unknown
                                 after reset, with every register starting
                                 unknown, through traffic and a reset of each
-                                domain alone (Icarus on a generic Yosys
-                                netlist, since Icarus does not read three
-                                constructs of the RTL)
+                                domain alone, in Icarus on a generic Yosys
+                                netlist of the RTL and on the final gate
+                                netlist with the kit's cell and SRAM models
 ``scripts/loop_report.tcl``     Worst path, logic levels and slack of each   ``make signoff``
                                 recursion loop at both corners
 ``scripts/measure_targets.tcl`` Aspect, starting utilization, pin edges, and ``make signoff``
@@ -498,3 +498,29 @@ Check                           What it shows                                Run
                                 halos, channel, pin edges and chains on the
                                 placement
 =============================== ============================================ ================
+
+Four-state reset check
+~~~~~~~~~~~~~~~~~~~~~~
+
+The reset check runs one bench twice. The first run is on a netlist of Yosys's generic gates,
+made from the RTL, because Icarus does not read three constructs of the RTL. The second is on
+the final gate netlist (``6_final.v`` of the final flow variant) with the kit's cell models
+and its SRAM models in their functional form. Both runs must pass.
+
+The kit's cell models have no delay in Icarus. A flop whose clock passes more tree buffers than
+its driver's then takes the driver's new value at the same edge, so bits are lost behind the
+clock tree. The check therefore compiles a copy of the cell models in the build folder in which
+every flop and latch output (``Q`` and ``Q_N``) has a delay of 0.1 ns, which places each change
+after every capture at that edge. The script fails when the copy leaves an output undelayed.
+Clock gate outputs keep no delay, since they are part of the clock tree.
+
+The check leaves out the following:
+
+- ``dec_data`` is judged only on a decoded beat and ``apb_rdata`` only on a completed read.
+  Neither is judged in other cycles, and ``scan_out`` is not judged at all.
+- The SRAM contents start unknown and are not judged. The SRAM models' BIST and ``A_DLY``
+  pins have no function in the functional model.
+- Timing is not simulated. The cells have no delay apart from the 0.1 ns on flop outputs,
+  no SDF is read, and recovery and removal of the asynchronous resets are left to sign-off's
+  timing.
+- Scan mode and scan shift are not run (``scan_en`` and ``scan_mode`` are held low).
