@@ -1,0 +1,108 @@
+import re
+import sys
+
+# Each mutant is a text edit of one RTL file, with the modules on the way down from the
+# proof's top renamed, so that the clean and the mutated design can be read side by side.
+MUTANTS = {
+    "lane_enable": {
+        "site": "ldpc_decoder.sv:369, lane_enable stuck at 1",
+        "edits": [("ldpc_decoder.sv",
+                   "assign lane_enable = state == DECODE;",
+                   "assign lane_enable = 1'b1;")],
+        "renames": ["ldpc_decoder"],
+        "harness": "ldpc_decoder",
+    },
+    "codec_sign": {
+        "site": "check_codec.sv:41, reduce_or of the 2'd2 item stuck at 1 for lane 0 old_signs",
+        "edits": [("check_codec.sv",
+                   "          old_signs[l][4:0] = field_in[l][14:10];\n",
+                   "          old_signs[l][4:0] = field_in[l][14:10];\n"
+                   "          if (l == 0) old_signs[l][5] = field_in[l][15];\n")],
+        "renames": ["ldpc_decoder", "check_codec"],
+        "harness": "ldpc_decoder",
+    },
+    "backward_step": {
+        "site": "turbo_schedule.sv:676, bit 0 of the constant in backward_length - 5'd1 inverted",
+        "edits": [("turbo_schedule.sv",
+                   "assign backward_step = backward_index != backward_length - 5'd1;",
+                   "assign backward_step = backward_index != backward_length - 5'd0;")],
+        "renames": ["turbo_decoder", "turbo_schedule"],
+        "harness": "turbo_decoder",
+    },
+    "ldpc_rate": {
+        "site": "ldpc_decoder.sv:198, start stuck at 1 for rate",
+        "edits": [("ldpc_decoder.sv",
+                   "        IDLE: begin\n          if (start) begin\n            state <= COPY;\n"
+                   "            rate <= start_code;\n",
+                   "        IDLE: begin\n          rate <= start_code;\n          if (start) begin\n"
+                   "            state <= COPY;\n")],
+        "renames": ["ldpc_decoder"],
+        "harness": "ldpc_decoder",
+    },
+    "row_reader": {
+        "site": "turbo_schedule.sv:771, !hard stuck at 1 in row_reader_begin",
+        "edits": [("turbo_schedule.sv",
+                   "&& !row_prefetched && !hard\n",
+                   "&& !row_prefetched\n")],
+        "renames": ["turbo_decoder", "turbo_schedule"],
+        "harness": "turbo_decoder",
+    },
+    "start_code": {
+        "site": "decoder_control.sv:102, dispatch inverted for start_code",
+        "edits": [("decoder_control.sv",
+                   "      if (dispatch) begin\n        start_code   <= head_code;\n",
+                   "      if (!dispatch) begin\n        start_code   <= head_code;\n      end\n"
+                   "      if (dispatch) begin\n")],
+        "renames": ["decoder_control"],
+        "harness": "start_code",
+    },
+    # planted faults, each of which its proof has to fail
+    "start_code_bad": {
+        "site": "decoder_control.sv:103, start_code loaded on turbo dispatches alone",
+        "edits": [("decoder_control.sv",
+                   "        start_code   <= head_code;\n",
+                   "        start_code   <= head_turbo ? head_code : start_code;\n")],
+        "renames": ["decoder_control"],
+        "harness": "start_code",
+        "bad": True,
+    },
+    "can_start_bad": {
+        "site": "ldpc_decoder.sv:228, can_start also in COPY",
+        "edits": [("ldpc_decoder.sv",
+                   "assign can_start = state == IDLE;",
+                   "assign can_start = (state == IDLE) | (state == COPY);")],
+        "renames": ["ldpc_decoder"],
+        "harness": "ldpc_decoder",
+        "bad": True,
+    },
+}
+
+
+def mutate(name, rtl, output):
+    mutant = MUTANTS[name]
+    files = {}
+    for file, old, new in mutant["edits"]:
+        text = files.get(file) or open("%s/%s" % (rtl, file)).read()
+        if text.count(old) != 1:
+            raise SystemExit("mutants: %s: the text to change occurs %d times in %s"
+                             % (name, text.count(old), file))
+        files[file] = text.replace(old, new)
+    for module in mutant["renames"]:
+        file = module + ".sv"
+        text = files.get(file) or open("%s/%s" % (rtl, file)).read()
+        files[file] = text
+    for file in list(files):
+        text = files[file]
+        for module in mutant["renames"]:
+            text, count = re.subn(r"^(module|  )(\s*)%s\b" % module, r"\1\2%s_mutant" % module,
+                                  text, flags=re.M)
+        files[file] = text
+    written = []
+    for file, text in files.items():
+        written.append("%s/%s" % (output, file.replace(".sv", "_mutant.sv")))
+        open(written[-1], "w").write(text)
+    return written
+
+
+if __name__ == "__main__":
+    print(" ".join(mutate(*sys.argv[1:])))

@@ -1,0 +1,84 @@
+import glob
+import os
+import re
+import subprocess
+import sys
+import time
+
+from mutants import MUTANTS, mutate
+
+name, work, seconds = sys.argv[1], sys.argv[2], int(sys.argv[3])
+mutant = MUTANTS[name]
+harness = mutant["harness"]
+folder = os.path.abspath(os.path.join(work, name))
+os.makedirs(folder, exist_ok=True)
+for old in glob.glob(folder + "/*_mutant.sv"):
+    os.remove(old)
+
+print("%s: %s" % (name, mutant["site"]))
+mutated = mutate(name, "rtl", folder)
+
+# design under proof, flattened, with memories as registers
+packages = ["rtl/ldpc_tables_pkg.sv", "rtl/turbo_trellis.sv"]
+units = sorted(set(glob.glob("rtl/*.sv")) - set(packages))
+if harness == "start_code":
+    top = "start_code_equiv"
+    sources = ["rtl/input_buffer.sv", "rtl/decoder_control.sv"] + mutated + ["tb/formal/start_code_equiv.sv"]
+    defines = ""
+else:
+    top = "decoder_equiv"
+    sources = packages + units + mutated + ["tb/formal/decoder_equiv.sv"]
+    defines = "-DCLEAN=%s -DMUTANT=%s_mutant" % (harness, harness)
+elaborated = folder + "/elaborated.il"
+script = ("read_verilog -lib tb/unit/sg13g2_slgcp_1.v; read_slang --top %s %s %s; "
+          "hierarchy -top %s; proc; flatten; memory -nomap; opt_clean; memory_map; opt_clean; "
+          "write_rtlil %s" % (top, defines, " ".join(os.path.abspath(source) for source in sources),
+                              top, elaborated))
+result = subprocess.run(["yosys", "-q", "-l", folder + "/elaborate.log", "-p", script],
+                        stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+if result.returncode != 0:
+    print("%s: ERROR, elaboration failed (%s/elaborate.log)" % (name, folder))
+    sys.exit(2)
+
+model = elaborated
+if harness != "start_code":
+    model = folder + "/ungated.il"
+    result = subprocess.run([sys.executable, os.path.dirname(__file__) + "/ungate.py", elaborated, model])
+    if result.returncode != 0:
+        print("%s: ERROR, clock gates not converted" % name)
+        sys.exit(2)
+
+# Registers without a reset start at zero in both copies, and the harness holds reset in the
+# first cycle. PDR either proves the assertions for every reachable state or gives a trace.
+open(folder + "/proof.sby", "w").write("""[options]
+mode prove
+timeout %d
+
+[engines]
+abc pdr
+
+[script]
+read_rtlil %s
+setundef -zero -init
+prep -top %s
+""" % (seconds, model, top))
+
+start = time.time()
+subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, stdout=open(folder + "/sby.log", "w"),
+               stderr=subprocess.STDOUT)
+elapsed = time.time() - start
+log = open(folder + "/sby.log").read()
+done = re.search(r"DONE \((\w+), rc=\d+\)", log)
+status = done.group(1) if done else "ERROR"
+frames = re.findall(r"engine_0: (\d+) : ", log)
+
+if status == "PASS":
+    print("%s: PROVED, equivalent at the harness's outputs (%.0f s)" % (name, elapsed))
+    sys.exit(0)
+if status == "FAIL":
+    step = re.search(r"failed assertion .* step (\d+)", log)
+    print("%s: COUNTEREXAMPLE at step %s (%.0f s, %s/proof/engine_0/trace.vcd)"
+          % (name, step.group(1) if step else "?", elapsed, folder))
+    sys.exit(1)
+print("%s: UNDECIDED, %s after %.0f s, PDR reached frame %s" % (name, status, elapsed, frames[-1] if frames else "none"))
+sys.exit(2)

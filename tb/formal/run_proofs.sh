@@ -1,0 +1,33 @@
+#!/bin/sh
+cd "$(dirname "$0")/../.."
+python=${PYTHON_EXE:-python3}
+work=${PROOF_DIR:-build/proofs}
+seconds=${PROOF_SECONDS:-1800}
+mkdir -p "$work"
+
+# planted faults: each proof harness must give a counterexample on its own
+if [ "$1" = "--bad" ]; then
+  missed=0
+  for name in start_code_bad can_start_bad; do
+    "$python" tb/formal/prove.py $name "$work" "$seconds" | tee "$work/$name.txt"
+    grep -q ': COUNTEREXAMPLE' "$work/$name.txt" || missed=1
+  done
+  if [ $missed = 1 ]; then
+    echo "PROOFS BAD INPUT MISSED"
+    exit 1
+  fi
+  echo "PROOFS BAD INPUT CAUGHT"
+  exit 0
+fi
+
+names=${*:-start_code ldpc_rate codec_sign lane_enable backward_step row_reader}
+status=0
+for name in $names; do
+  "$python" tb/formal/prove.py $name "$work" "$seconds" | tee "$work/$name.txt"
+  grep -q ': PROVED' "$work/$name.txt" || status=1
+done
+echo "summary"
+for name in $names; do
+  tail -n 1 "$work/$name.txt"
+done
+exit $status
