@@ -40,7 +40,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan global-place place cts route gds eco ci-flow loop-report check-floorplan early \
-  picture bench cases clean signoff eco scan-shift reset-x targets views bad-inputs picture-routed FORCE
+  picture bench cases clean signoff eco scan-shift reset-x proofs targets views bad-inputs picture-routed FORCE
 all: place
 
 # content stamps
@@ -185,6 +185,11 @@ scan-shift: $(STAMPS)/eco3.done
 reset-x: $(STAMPS)/eco3.done
 	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh $(FINAL)/6_final.v
 
+# equivalence proofs of the mutants that the bench leaves alive, outside make signoff
+# Each proof runs up to PROOF_SECONDS (default 1800) on one thread.
+proofs:
+	PROOF_DIR=$(WORK)/proofs sh tb/formal/run_proofs.sh
+
 targets: $(STAMPS)/eco3.done
 	ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef START_ODB=$(RESULTS)/3_1_place_gp_skip_io.odb \
 	  $(OPENROAD) scripts/measure_targets.tcl \
@@ -195,6 +200,7 @@ targets: $(STAMPS)/eco3.done
 bad-inputs: $(STAMPS)/eco3.done
 	SCAN_DIR=$(WORK)/scan_shift tb/scan/run_scan.sh --bad $(FINAL)/6_final.v $(REPORTS)/scan_chains.txt
 	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh --bad $(FINAL)/6_final.v
+	PROOF_DIR=$(WORK)/proofs sh tb/formal/run_proofs.sh --bad
 	ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/measure_targets_bad.tcl -log $(FINAL_LOGS)/measure_targets_bad.log < /dev/null
 
 # hand-off views: layout, abstract, timing models by corner, netlist, parasitics, constraints

@@ -31,7 +31,7 @@ else:
     defines = "-DCLEAN=%s -DMUTANT=%s_mutant" % (harness, harness)
 elaborated = folder + "/elaborated.il"
 script = ("read_verilog -lib tb/unit/sg13g2_slgcp_1.v; read_slang --top %s %s %s; "
-          "hierarchy -top %s; proc; flatten; memory -nomap; opt_clean; memory_map; opt_clean; "
+          "hierarchy -top %s; proc; flatten; memory_collect; memory_map; opt_clean; "
           "write_rtlil %s" % (top, defines, " ".join(os.path.abspath(source) for source in sources),
                               top, elaborated))
 result = subprocess.run(["yosys", "-q", "-l", folder + "/elaborate.log", "-p", script],
@@ -49,7 +49,10 @@ if harness != "start_code":
         sys.exit(2)
 
 # Registers without a reset start at zero in both copies, and the harness holds reset in the
-# first cycle. PDR either proves the assertions for every reachable state or gives a trace.
+# first cycle. Reads past the end of a memory whose depth is no power of two, and indexed
+# selects past the end of a vector, read zero in both copies, as they would otherwise be free
+# and differ. PDR either proves the assertions for
+# every reachable state or gives a trace.
 open(folder + "/proof.sby", "w").write("""[options]
 mode prove
 timeout %d
@@ -60,7 +63,11 @@ abc pdr
 [script]
 read_rtlil %s
 setundef -zero -init
+setundef -zero -undriven
 prep -top %s
+techmap t:$shiftx
+setundef -zero -init
+setundef -zero
 """ % (seconds, model, top))
 
 start = time.time()
