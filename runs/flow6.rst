@@ -167,7 +167,8 @@ copy of the RTL and run through the bench, which passes on all six. A trace of e
 port in every cycle, over all 15 tests, matched the frozen RTL's for each mutant, while the
 mutated signals themselves differ inside the design. From the RTL, each is equivalent at the
 ports, so no port-level test can fail on it. These are arguments, not proofs, and the
-survivors stay in the check's count.
+survivors stay in the check's count. What was done with each afterwards, and which one was
+proved, is in :doc:`mutants`.
 
 ======================================================= ==========================================
 Mutant                                                  Why the ports cannot see it

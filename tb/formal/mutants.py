@@ -3,6 +3,8 @@ import sys
 
 # Each mutant is a text edit of one RTL file, with the modules on the way down from the
 # proof's top renamed, so that the clean and the mutated design can be read side by side.
+# The lemmas list the registers, by path below the decoder, that the mutant may change; every
+# other register is asserted equal in both copies.
 MUTANTS = {
     "lane_enable": {
         "site": "ldpc_decoder.sv:369, lane_enable stuck at 1",
@@ -11,6 +13,7 @@ MUTANTS = {
                    "assign lane_enable = 1'b1;")],
         "renames": ["ldpc_decoder"],
         "harness": "ldpc_decoder",
+        "lemmas": [r"^g_lane\["],
     },
     "codec_sign": {
         "site": "check_codec.sv:41, reduce_or of the 2'd2 item stuck at 1 for lane 0 old_signs",
@@ -20,6 +23,7 @@ MUTANTS = {
                    "          if (l == 0) old_signs[l][5] = field_in[l][15];\n")],
         "renames": ["ldpc_decoder", "check_codec"],
         "harness": "ldpc_decoder",
+        "lemmas": [r"^g_lane\[0\]\.u_lane\.saved_signs$"],
     },
     "backward_step": {
         "site": "turbo_schedule.sv:676, bit 0 of the constant in backward_length - 5'd1 inverted",
@@ -28,6 +32,7 @@ MUTANTS = {
                    "assign backward_step = backward_index != backward_length - 5'd0;")],
         "renames": ["turbo_decoder", "turbo_schedule"],
         "harness": "turbo_decoder",
+        "lemmas": [r"^u_siso\.backward_acs$", r"^u_siso\.backward_metric$"],
     },
     "ldpc_rate": {
         "site": "ldpc_decoder.sv:198, start stuck at 1 for rate",
@@ -38,6 +43,7 @@ MUTANTS = {
                    "            state <= COPY;\n")],
         "renames": ["ldpc_decoder"],
         "harness": "ldpc_decoder",
+        "lemmas": [r"^rate$", r"^u_copy\.land_quarter$"],
     },
     "row_reader": {
         "site": "turbo_schedule.sv:771, !hard stuck at 1 in row_reader_begin",

@@ -47,6 +47,15 @@ if harness != "start_code":
     if result.returncode != 0:
         print("%s: ERROR, clock gates not converted" % name)
         sys.exit(2)
+if "lemmas" in mutant:
+    strengthened = folder + "/lemmas.il"
+    result = subprocess.run([sys.executable, os.path.dirname(__file__) + "/lemmas.py", model,
+                             strengthened] + mutant["lemmas"], stdout=open(folder + "/lemmas.txt", "w"))
+    if result.returncode != 0:
+        print("%s: ERROR, no register lemmas (%s/lemmas.txt)" % (name, folder))
+        sys.exit(2)
+    print(open(folder + "/lemmas.txt").readline().strip())
+    model = strengthened
 
 # Registers without a reset start at zero in both copies, and the harness holds reset in the
 # first cycle. Reads past the end of a memory whose depth is no power of two, and indexed
@@ -83,9 +92,16 @@ if status == "PASS":
     print("%s: PROVED, equivalent at the harness's outputs (%.0f s)" % (name, elapsed))
     sys.exit(0)
 if status == "FAIL":
-    step = re.search(r"failed assertion .* step (\d+)", log)
+    trace = folder + "/proof/engine_0/trace.vcd"
+    if os.path.exists(trace):
+        subprocess.run([sys.executable, os.path.dirname(__file__) + "/first_difference.py", trace])
+    step = re.search(r"failed assertion (\S+) .* step (\d+)", log)
+    if step and "lemma" in step.group(1):
+        print("%s: UNDECIDED, a register outside the exceptions differs at step %s (%.0f s, %s/proof/engine_0/trace.vcd)"
+              % (name, step.group(2), elapsed, folder))
+        sys.exit(2)
     print("%s: COUNTEREXAMPLE at step %s (%.0f s, %s/proof/engine_0/trace.vcd)"
-          % (name, step.group(1) if step else "?", elapsed, folder))
+          % (name, step.group(2) if step else "?", elapsed, folder))
     sys.exit(1)
 print("%s: UNDECIDED, %s after %.0f s, PDR reached frame %s" % (name, status, elapsed, frames[-1] if frames else "none"))
 sys.exit(2)
