@@ -40,5 +40,5 @@ the overflow column gives global routing's overflow. Flow2 and flow3 carry the f
 td), :doc:`place_run1` (run1, cts1), :doc:`route1`, :doc:`cts_trials` and :doc:`flow3`
 (flow2, flow3), :doc:`flow4` (flow4, flow5) and :doc:`flow6`. The synthesis trials for sign-off's RTL
 comparison are in :doc:`rtl_trials`. The proofs of the mutants that sign-off's bench left alive are in
-:doc:`mutants`. Flow4's rows after routing are sign-off's timing; the ECO
+:doc:`mutants`. The reset check's runs on gate netlists are in :doc:`reset_x_gates`. Flow4's rows after routing are sign-off's timing; the ECO
 rounds are stages on the routed database, with the commit of their scripts.
