@@ -29,7 +29,7 @@ Since flow6, synthesis keeps the RTL's register names and encoding, and sign-off
 | LDPC rate 1/2, 10 iterations | 11,500 cycles a codeword | 10,429 | flow6 signoff `bench` |
 | Turbo, 8 iterations | 18,000 cycles a codeword | 17,877 (source at 20 cycles a beat; 17,969 paced) | flow6 signoff `bench` |
 | Recursion loops | positive slack at both corners | all positive on the final block; worst turbo_backward +0.443 ns at slow | flow6 eco2 loop report |
-| Bit-exact against the model | every code and rate | 12 of 12 runs pass on the RTL and on both netlists (signoff `bench`, `gatesim`: pass); coverage 99.1% of lines, 98.4% of branches; mutants 90% (control logic 85%) | flow6 eco2, signoff |
+| Bit-exact against the model | every code and rate | 12 of 12 runs pass on the RTL and on both netlists (signoff `bench`, `gatesim`: pass); coverage 99.1% of lines, 98.4% of branches; mutants 90% (control logic 85%), with six survivors, one of them proved equivalent with sby (`runs/mutants.rst`) | flow6 eco2, signoff |
 
 ## Layout of the repository
 
