@@ -1,8 +1,6 @@
 import re
 import sys
 
-# Names the registers that differ between the two copies at the last step of a proof's trace.
-
 trace = sys.argv[1]
 names = {}
 scope = []

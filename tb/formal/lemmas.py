@@ -1,11 +1,9 @@
 import re
 import sys
 
-# Adds one assertion that every register of the clean copy equals its twin in the mutant copy,
-# except the registers named by the patterns. It is true wherever the mutant only changes the
-# excepted registers, and it makes the property close to inductive, so that PDR has only to
-# find why the excepted registers are never read while they differ. A register that does
-# differ in some reachable state gives a trace, which the proof reports as a failed lemma.
+# One assertion that every register equals its twin in the mutant copy, except those named by
+# the patterns. It only adds to the property, so a proof with it holds without it, and it
+# leaves PDR to find why the excepted registers are never read while they differ.
 
 source, output = sys.argv[1], sys.argv[2]
 excepted = [re.compile(pattern) for pattern in sys.argv[3:]]

@@ -52,6 +52,8 @@ MUTANTS = {
                    "&& !row_prefetched\n")],
         "renames": ["turbo_decoder", "turbo_schedule"],
         "harness": "turbo_decoder",
+        "not_run": "its two extra reads raise chk_ce, which the harness judges; a proof needs an "
+                   "SRAM model in each copy",
     },
     "start_code": {
         "site": "decoder_control.sv:102, dispatch inverted for start_code",

@@ -16,6 +16,9 @@ for old in glob.glob(folder + "/*_mutant.sv"):
     os.remove(old)
 
 print("%s: %s" % (name, mutant["site"]))
+if "not_run" in mutant:
+    print("%s: NOT RUN, %s" % (name, mutant["not_run"]))
+    sys.exit(2)
 mutated = mutate(name, "rtl", folder)
 
 # design under proof, flattened, with memories as registers
@@ -103,5 +106,5 @@ if status == "FAIL":
     print("%s: COUNTEREXAMPLE at step %s (%.0f s, %s/proof/engine_0/trace.vcd)"
           % (name, step.group(2) if step else "?", elapsed, folder))
     sys.exit(1)
-print("%s: UNDECIDED, %s after %.0f s, PDR reached frame %s" % (name, status, elapsed, frames[-1] if frames else "none"))
+print("%s: UNDECIDED, %s after %.0f s, PDR reached frame %s" % (name, status, elapsed, max(int(frame) for frame in frames) if frames else "none"))
 sys.exit(2)
