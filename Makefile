@@ -40,7 +40,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan global-place place cts route gds eco ci-flow loop-report check-floorplan early \
-  picture bench cases clean signoff eco scan-shift reset-x targets views check-views bad-inputs bad-views picture-routed FORCE
+  picture bench cases clean signoff eco scan-shift reset-x proofs targets views check-views bad-inputs bad-views picture-routed FORCE
 all: place
 
 # content stamps
@@ -179,8 +179,13 @@ signoff: $(STAMPS)/eco2.done
 scan-shift: $(STAMPS)/eco2.done
 	SCAN_DIR=$(WORK)/scan_shift tb/scan/run_scan.sh $(FINAL)/6_final.v $(REPORTS)/scan_chains.txt
 
-reset-x:
-	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh
+reset-x: $(STAMPS)/eco2.done
+	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh $(FINAL)/6_final.v
+
+# equivalence proofs of the mutants that the bench leaves alive, outside make signoff
+# Each proof runs up to PROOF_SECONDS (default 1800) on one thread.
+proofs:
+	PROOF_DIR=$(WORK)/proofs sh tb/formal/run_proofs.sh
 
 targets: $(STAMPS)/eco2.done
 	ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef START_ODB=$(RESULTS)/3_1_place_gp_skip_io.odb \
@@ -191,7 +196,8 @@ targets: $(STAMPS)/eco2.done
 # when its check caught the fault.
 bad-inputs: $(STAMPS)/eco2.done
 	SCAN_DIR=$(WORK)/scan_shift tb/scan/run_scan.sh --bad $(FINAL)/6_final.v $(REPORTS)/scan_chains.txt
-	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh --bad
+	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh --bad $(FINAL)/6_final.v
+	PROOF_DIR=$(WORK)/proofs sh tb/formal/run_proofs.sh --bad
 	ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/measure_targets_bad.tcl -log $(FINAL_LOGS)/measure_targets_bad.log < /dev/null
 	$(MAKE) --no-print-directory bad-views
 
