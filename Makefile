@@ -40,7 +40,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan global-place place cts route gds eco ci-flow loop-report check-floorplan early \
-  picture bench cases clean signoff eco scan-shift reset-x targets views bad-inputs picture-routed FORCE
+  picture bench cases clean signoff eco scan-shift reset-x targets views bad-inputs picture-routed rc-calibration FORCE
 all: place
 
 # content stamps
@@ -214,6 +214,32 @@ views: $(STAMPS)/eco3.done
 	cp $(FINAL)/6_final.gds $(VIEWS)/fec_decoder.gds
 	cp $(FINAL)/6_final.v $(VIEWS)/fec_decoder.v
 	cp constraints/fec_decoder.sdc $(VIEWS)/fec_decoder.sdc
+
+# wire RC of the flow's estimates against sign-off's extraction of the routed block (base):
+# the per-layer fit for flow/parasitics.tcl, and the timing at global route set against
+# the extracted block's
+RC_WORK := $(WORK)/rc
+RC_SPEF := $(WORK)/signoff_base/parasitics
+rc-calibration: $(STAMPS)/eco_signoff.done
+	mkdir -p $(RC_WORK)
+	ODB=$(RESULTS)/6_final.odb WIRES=$(RC_WORK)/wires.tsv \
+	  $(OPENROAD) scripts/rc_wires.tcl -log $(RC_WORK)/wires.log < /dev/null
+	ODB=$(RESULTS)/6_final.odb SPEF_SLOW=$(RC_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(RC_SPEF)/fast_1p32V_m40C.spef \
+	  REPORT=$(RC_WORK)/extracted.txt ENDPOINTS=$(RC_WORK)/extracted_ends.tsv CLOCK_PINS=$(RC_WORK)/extracted_clocks.tsv \
+	  $(OPENROAD) scripts/rc_timing.tcl -log $(RC_WORK)/extracted.log < /dev/null
+	ODB=$(RESULTS)/5_1_grt.odb RC_FILE=$(CURDIR)/flow/parasitics.tcl SPEF_PREFIX=$(RC_WORK)/global_route \
+	  REPORT=$(RC_WORK)/global_route.txt ENDPOINTS=$(RC_WORK)/global_route_ends.tsv \
+	  CLOCK_PINS=$(RC_WORK)/global_route_clocks.tsv ROUTES=$(RC_WORK)/global_routes.txt STEINER_PREFIX=$(RC_WORK)/steiner \
+	  $(OPENROAD) scripts/rc_timing.tcl -log $(RC_WORK)/global_route.log < /dev/null
+	$(PYTHON_EXE) scripts/rc_fit.py --wires $(RC_WORK)/wires.tsv \
+	  --slow $(RC_SPEF)/slow_1p08V_125C.spef --fast $(RC_SPEF)/fast_1p32V_m40C.spef \
+	  --estimate global_route:$(RC_WORK)/global_route_slow.spef:$(RC_WORK)/global_route_fast.spef \
+	  --estimate steiner:$(RC_WORK)/steiner_slow.spef:$(RC_WORK)/steiner_fast.spef \
+	  --global-routes $(RC_WORK)/global_routes.txt --values $(RC_WORK)/values.tcl --run "$(BUILD), routed block" \
+	  | tee $(RC_WORK)/fit.txt
+	$(PYTHON_EXE) scripts/rc_slack.py --reference $(RC_WORK)/extracted_ends.tsv:$(RC_WORK)/extracted_clocks.tsv \
+	  global_route:$(RC_WORK)/global_route_ends.tsv:$(RC_WORK)/global_route_clocks.tsv | tee $(RC_WORK)/slack.txt
+	cat $(RC_WORK)/extracted.txt $(RC_WORK)/global_route.txt
 
 picture: $(STAMPS)/place.done
 	ODB=$(RESULTS)/3_place.odb DEF=$(RESULTS)/3_place.def $(OPENROAD) scripts/picture.tcl < /dev/null
