@@ -39,5 +39,6 @@ the overflow column gives global routing's overflow. Flow2 and flow3 carry the f
 (545956d); the commit is that of the flow. Records: :doc:`first_placements` (first, noabc,
 td), :doc:`place_run1` (run1, cts1), :doc:`route1`, :doc:`cts_trials` and :doc:`flow3`
 (flow2, flow3), :doc:`flow4` (flow4, flow5) and :doc:`flow6`. The synthesis trials for sign-off's RTL
-comparison are in :doc:`rtl_trials`. Flow4's rows after routing are sign-off's timing; the ECO
+comparison are in :doc:`rtl_trials`. The flow's wire RC was fitted to sign-off's extraction of
+flow7's routed block in :doc:`rc_calibration`. Flow4's rows after routing are sign-off's timing; the ECO
 rounds are stages on the routed database, with the commit of their scripts.
