@@ -41,36 +41,49 @@ estimates (global routes of ``5_1_grt.odb``, or Steiner trees) or with sign-off'
 routed block. With sign-off's SPEF it gives sign-off's own figures (-0.3456 ns on 3
 endpoints, hold -0.1905 ns on 128). ``scripts/rc_slack.py`` compares endpoint slacks and
 clock arrivals, and ``make rc-calibration`` runs the four on a build once sign-off has extracted
-its routed block. The files of this record are in ``/var/cache/fec_decoder/h_rc/f7``.
+its routed block.
 
 Fitted values
 -------------
 
-Resistance in ohm per um (vias in ohm each), capacitance in fF per um:
+"Before" is the flow's values before this change (the platform's, times 1.12 at slow).
+Resistance in ohm per um, vias in ohm each:
 
-========= ======== ======== ========== ========= ========= ========== ========= ==========
-Layer     R fit    R plat.  R flow     C fit     C plat.   C fit      C flow    C flow
-                            slow       nominal             slow       slow      fast
-========= ======== ======== ========== ========= ========= ========== ========= ==========
-Metal2    0.446    2.535    2.839      0.1443    0.1691    0.1616     0.1894    0.1691
-Metal3    0.443    1.543    1.728      0.1757    0.1828    0.1968     0.2048    0.1828
-Metal4    0.433    0.631    0.707      0.1504    0.1665    0.1685     0.1864    0.1665
-Metal5    0.440    0.684    0.766      0.1704    0.0857    0.1909     0.0960    0.0857
-Via1-4    20.1     2.0      2.0
-========= ======== ======== ========== ========= ========= ========== ========= ==========
+========= ======= ========= ============= =============
+Layer     Fit     Platform  Before, slow  Before, fast
+========= ======= ========= ============= =============
+Metal2    0.446   2.535     2.839         2.535
+Metal3    0.443   1.543     1.728         1.543
+Metal4    0.433   0.631     0.707         0.631
+Metal5    0.440   0.684     0.766         0.684
+Via1-4    20.1    2.0       2.0           2.0
+========= ======= ========= ============= =============
+
+Capacitance in fF per um:
+
+========= ========= ========= ========= ========= ============= =============
+Layer     Fit,      Fit,      Fit,      Platform  Before, slow  Before, fast
+          nominal   slow      fast
+========= ========= ========= ========= ========= ============= =============
+Metal2    0.1443    0.1616    0.1270    0.1691    0.1894        0.1691
+Metal3    0.1757    0.1968    0.1546    0.1828    0.2048        0.1828
+Metal4    0.1504    0.1685    0.1324    0.1665    0.1864        0.1665
+Metal5    0.1704    0.1909    0.1500    0.0857    0.0960        0.0857
+========= ========= ========= ========= ========= ============= =============
 
 The fit at the fast corner is the nominal fit times 0.88, and its resistance equals the slow
-corner's, as the SPEF units require. The platform's values carry the vias in the wires: its
-Metal2 resistance is six times the extracted one and its vias a tenth of the kit's. Its
-Metal5 capacitance is half the extracted one, and Metal5 carries 25% of the signal wire.
+corner's, as the SPEF units require. The fitted vias are 20.08, 20.02, 20.09 and 20.06 ohm.
+The platform's values carry the vias in the wires: its Metal2 resistance is six times the
+extracted one and its vias a tenth of the kit's. Its Metal5 capacitance is half the
+extracted one, and Metal5 carries 25% of the signal wire.
 The vias matter to resistance: a net of the median length (15 um) has about five vias
 (100 ohm) against 7 ohm of wire, and a fit without via terms misses single nets by a factor
 of 0.19 to 2.1 (p5 to p95). Via capacitance terms (-0.002 to 0.10 fF per via) move the layer
 values by about 5%; the estimator has no via capacitance, so they are left out.
 
 Per net, the fitted capacitance lies within 0.72 to 1.34 of the extracted one (p5 to p95,
-median 0.986); the rest is coupling, 41% of the signal wire capacitance, which depends on
-neighbours that a per-layer value cannot see. Resistance is within 0.3%. The fit is flat over
+median 0.986). The spread comes from coupling, 41% of the signal wire capacitance, which
+depends on neighbours that a per-layer value cannot see. Resistance is within 0.3%. The fit is flat over
 net length (0.94 to 1.01 of the extraction, summed over each length band). Flow6's routed block
 (sign-off's extraction of flow6 base) gives the same values within 2%. The 3,459 clock nets
 with the default rule match the signal fit (capacitance 0.983, resistance 1.000); the 560
@@ -169,8 +182,10 @@ where it lay 0.23 ns above, and the optimistic tail falls from +0.59 to +0.10 ns
 view is now pessimistic for most endpoints (-0.31 ns median), from the short nets above, so
 repair at global route will do more work than sign-off needs. Hold at the fast corner now
 sees most of sign-off's misses, which every routed block so far had left to the ECO round
-(110 to 166 endpoints). The Steiner view stays optimistic with either set (fitted: +0.07 ns
-median, +0.38 p95), so the clock tree stage's slack is no guide to the routed block's.
+(110 to 166 endpoints). The Steiner view stays optimistic with either set, and more so with
+the fitted values (median +0.07 against -0.05 ns, p95 +0.38 against +0.28 ns), since the
+platform's resistance had made up for part of its short lengths. The clock tree stage's
+slack is therefore no guide to the routed block's.
 
 On flow6's routed block, whose netlist has the sg13g2_buf_1 cells that drive 260 to 370 fF,
 the same comparison with its own fit gave -0.835 ns on 342 endpoints at global route
