@@ -202,7 +202,7 @@ Repair margins
 - ``HOLD_SLACK_MARGIN`` (0.05 ns): keep. With the fitted values it catches 124 of flow7's 128
   hold misses at the fast corner, all 128 at 0.1 ns. With the scaled values it caught 3.
 - ``ECO_SETUP_MARGIN`` (0.15 ns): keep until a round has run with these values. The round
-  estimates the nets that it changes from Steiner trees, and those now read 0.06 less
+  estimates the nets that it changes from Steiner trees, and those now read 6% less
   capacitance than with the scaled values (0.973 against 1.031 of the extraction), so the
   round's timer may read further above sign-off than flow6's 0.13 ns.
 
@@ -211,10 +211,12 @@ Not checked
 
 No block has been built with the new values, so the aim of a routed block within 0.15 ns of
 sign-off before any ECO round is shown only by timing flow7's global-routed block, whose
-netlist was repaired with the old values. The typical corner's values were not compared
-with anything (sign-off times no typical setup that the flow repairs). Metal1 and TopMetal1
+netlist was repaired with the old values. The typical corner takes the nominal fit, as
+sign-off's typical SPEF does, and its timing was not compared. Metal1 and TopMetal1
 carry no signal wire in this block and were not fitted. The estimator's gcell lengths on
 short nets and its blindness to the clock tree's spacing rule are left as they are. Hold
-at the slow corner, the shift mode and the electrical limits were not compared.
+at the slow corner, the shift mode and the electrical limits were not compared; the repair's
+10% slew and capacitance margins were set against the old values, and the worst net above
+still reads 19% under its extracted capacitance.
 ``scripts/timing_views.tcl`` (the placed timing of the runs table) still reads the
 platform's nominal values at both corners.
