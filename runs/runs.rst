@@ -42,5 +42,6 @@ td), :doc:`place_run1` (run1, cts1), :doc:`route1`, :doc:`cts_trials` and :doc:`
 comparison are in :doc:`rtl_trials`, and the first hand-off views with their checks, made on
 flow6's ``eco3`` and flow7's routed block, in :doc:`views_flow6`. The proofs of the mutants
 that sign-off's bench left alive are in :doc:`mutants`, and the reset check's runs on gate
-netlists in :doc:`reset_x_gates`. Flow4's rows after routing are sign-off's timing; the ECO
+netlists in :doc:`reset_x_gates`. The flow's wire RC was fitted to sign-off's extraction of
+flow7's routed block in :doc:`rc_calibration`. Flow4's rows after routing are sign-off's timing; the ECO
 rounds are stages on the routed database, with the commit of their scripts.
