@@ -60,7 +60,6 @@ module turbo_decoder (
   output logic [7:0]   hd_status
 );
 
-  logic         siso_clk;
   logic         siso_enable;
 
   logic         chk_ce;
@@ -125,14 +124,6 @@ module turbo_decoder (
   logic         pack_reading;
   logic         pack_last;
   logic         pack_done;
-
-  // the datapath runs only while a codeword is in its passes
-  clock_gate u_siso_gate (
-    .clk         (clk),
-    .enable      (siso_enable),
-    .test_enable (scan_en),
-    .gclk        (siso_clk)
-  );
 
   turbo_schedule u_schedule (
     .clk                   (clk),
@@ -234,8 +225,9 @@ module turbo_decoder (
   );
 
   turbo_siso u_siso (
-    .clk                   (siso_clk),
+    .clk                   (clk),
     .rst_n                 (rst_n),
+    .enable                (siso_enable),
     .interleaved           (interleaved),
     .hard                  (hard),
     .step_valid            (step_valid),
@@ -274,8 +266,9 @@ module turbo_decoder (
   );
 
   turbo_output u_output (
-    .clk           (siso_clk),
+    .clk           (clk),
     .rst_n         (rst_n),
+    .enable        (siso_enable),
     .pass_start    (pass_start),
     .interleaved   (interleaved),
     .hard          (hard),

@@ -1,6 +1,7 @@
 module turbo_llr (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    enable,
   input  logic                    in_valid,
   input  logic [4:0]              in_entry,
   input  logic                    in_half,
@@ -46,13 +47,13 @@ module turbo_llr (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
-    end else begin
+    end else if (enable) begin
       capture_valid <= in_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
+    if (enable && in_valid) begin
       capture_alpha <= alpha;
       capture_beta <= beta;
       capture_parity0 <= parity0;
@@ -93,13 +94,13 @@ module turbo_llr (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       norm_valid <= 1'b0;
-    end else begin
+    end else if (enable) begin
       norm_valid <= capture_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (capture_valid) begin
+    if (enable && capture_valid) begin
       norm_side <= capture_side;
       for (int m = 0; m < 16; m++) begin
         for (int u = 0; u < 2; u++) begin
@@ -126,13 +127,13 @@ module turbo_llr (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tree1_valid <= 1'b0;
-    end else begin
+    end else if (enable) begin
       tree1_valid <= norm_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (norm_valid) begin
+    if (enable && norm_valid) begin
       logic signed [10:0] into_best [16];
       logic signed [10:0] out_of_best [16];
       logic signed [10:0] leaf [4][16];
@@ -161,13 +162,13 @@ module turbo_llr (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tree3_valid <= 1'b0;
-    end else begin
+    end else if (enable) begin
       tree3_valid <= tree1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tree1_valid) begin
+    if (enable && tree1_valid) begin
       for (int t = 0; t < 4; t++) begin
         for (int k = 0; k < 2; k++) begin
           tree3[t][k] <= larger(larger(tree1[t][4 * k], tree1[t][4 * k + 1]),
@@ -189,13 +190,13 @@ module turbo_llr (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lambda_valid <= 1'b0;
-    end else begin
+    end else if (enable) begin
       lambda_valid <= tree3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tree3_valid) begin
+    if (enable && tree3_valid) begin
       logic signed [10:0] best [4];
       for (int t = 0; t < 4; t++) begin
         best[t] = larger(tree3[t][0], tree3[t][1]);

@@ -1,6 +1,7 @@
 module turbo_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        enable,
   input  logic        pass_start,
   input  logic        interleaved,
   input  logic        hard,
@@ -40,7 +41,7 @@ module turbo_output (
   assign in_place = in_half ? (in_short ? 5'd9 : 5'd17) - in_entry : in_entry;
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
+    if (enable && in_valid) begin
       buffer[in_place] <= {in_bank1, in_bank0};
     end
   end
@@ -75,38 +76,40 @@ module turbo_output (
       packed_count <= '0;
       slot <= '0;
       word_count <= '0;
-    end else if (pass_start) begin
-      complete <= '0;
-      window <= '0;
-      entry <= '0;
-      reading <= 1'b0;
-      done <= 1'b0;
-      packed_count <= '0;
-      slot <= '0;
-      word_count <= '0;
-    end else begin
-      if (in_valid && in_entry == 5'd0) begin
-        complete[in_half] <= 1'b1;
-      end
-      if (take) begin
-        if (!reading) begin
-          complete[half] <= 1'b0;
+    end else if (enable) begin
+      if (pass_start) begin
+        complete <= '0;
+        window <= '0;
+        entry <= '0;
+        reading <= 1'b0;
+        done <= 1'b0;
+        packed_count <= '0;
+        slot <= '0;
+        word_count <= '0;
+      end else begin
+        if (in_valid && in_entry == 5'd0) begin
+          complete[in_half] <= 1'b1;
         end
-        packed_count <= packed_count + 10'd1;
-        if (word_full || last_entry) begin
-          slot <= '0;
-          word_count <= word_count + 7'd1;
-        end else begin
-          slot <= slot + 6'd1;
-        end
-        if (entry == length - 5'd1) begin
-          entry <= '0;
-          window <= window + 6'd1;
-          reading <= 1'b0;
-          done <= last_entry;
-        end else begin
-          entry <= entry + 5'd1;
-          reading <= 1'b1;
+        if (take) begin
+          if (!reading) begin
+            complete[half] <= 1'b0;
+          end
+          packed_count <= packed_count + 10'd1;
+          if (word_full || last_entry) begin
+            slot <= '0;
+            word_count <= word_count + 7'd1;
+          end else begin
+            slot <= slot + 6'd1;
+          end
+          if (entry == length - 5'd1) begin
+            entry <= '0;
+            window <= window + 6'd1;
+            reading <= 1'b0;
+            done <= last_entry;
+          end else begin
+            entry <= entry + 5'd1;
+            reading <= 1'b1;
+          end
         end
       end
     end
@@ -136,7 +139,7 @@ module turbo_output (
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (enable && take) begin
       word0 <= merged0;
       word1 <= merged1;
     end

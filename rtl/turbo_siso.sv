@@ -1,6 +1,7 @@
 module turbo_siso (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              enable,
   input  logic              interleaved,
   input  logic              hard,
 
@@ -89,6 +90,7 @@ module turbo_siso (
     .WIDTH (29)
   ) u_buffer (
     .clk            (clk),
+    .enable         (enable),
     .write          (step_valid),
     .write_slot     (step_slot),
     .write_position (step_position),
@@ -178,7 +180,7 @@ module turbo_siso (
       recompute_stage1 <= 1'b0;
       recompute_stage2 <= 1'b0;
       alpha_store_valid <= 1'b0;
-    end else begin
+    end else if (enable) begin
       forward_step <= step_valid;
       forward_keep <= step_valid & step_keep;
       acquire_step <= acquire_read;
@@ -199,13 +201,13 @@ module turbo_siso (
   step_t            backward_raw;
 
   always_ff @(posedge clk) begin
-    if (step_valid) begin
+    if (enable && step_valid) begin
       forward_branch <= forward_branch_next;
     end
-    if (acquire_read) begin
+    if (enable && acquire_read) begin
       acquire_branch <= acquire_branch_next;
     end
-    if (backward_read) begin
+    if (enable && backward_read) begin
       backward_branch <= backward_branch_next;
       backward_raw <= backward_in;
       llr_entry <= backward_entry;
@@ -213,7 +215,7 @@ module turbo_siso (
       llr_short <= backward_terminated;
       llr_alpha_select <= backward_alpha_select;
     end
-    if (recompute_first || recompute_second) begin
+    if (enable && (recompute_first || recompute_second)) begin
       recompute_branch <= recompute_branch_next;
     end
   end
@@ -252,34 +254,40 @@ module turbo_siso (
   );
 
   always_ff @(posedge clk) begin
-    if (forward_start) begin
-      forward_metric <= TERMINATED;
-    end else if (forward_step) begin
-      forward_metric <= forward_next;
-    end
-    if (forward_step && forward_keep) begin
-      alpha_store <= forward_metric;
+    if (enable) begin
+      if (forward_start) begin
+        forward_metric <= TERMINATED;
+      end else if (forward_step) begin
+        forward_metric <= forward_next;
+      end
+      if (forward_step && forward_keep) begin
+        alpha_store <= forward_metric;
+      end
     end
   end
 
   // The last acquisition step goes straight to the handoff register, so the
   // next acquisition can be initialized in the same cycle.
   always_ff @(posedge clk) begin
-    if (acquire_init) begin
-      acquire_metric <= acquire_terminated ? TERMINATED : '0;
-    end else if (acquire_step) begin
-      acquire_metric <= acquire_next;
-    end
-    if (acquire_done) begin
-      handoff <= acquire_next;
+    if (enable) begin
+      if (acquire_init) begin
+        acquire_metric <= acquire_terminated ? TERMINATED : '0;
+      end else if (acquire_step) begin
+        acquire_metric <= acquire_next;
+      end
+      if (acquire_done) begin
+        handoff <= acquire_next;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (backward_init) begin
-      backward_metric <= backward_terminated ? TERMINATED : handoff;
-    end else if (backward_acs) begin
-      backward_metric <= backward_next;
+    if (enable) begin
+      if (backward_init) begin
+        backward_metric <= backward_terminated ? TERMINATED : handoff;
+      end else if (backward_acs) begin
+        backward_metric <= backward_next;
+      end
     end
   end
 
@@ -301,18 +309,20 @@ module turbo_siso (
   );
 
   always_ff @(posedge clk) begin
-    if (recompute_first) begin
-      recompute_metric <= alpha_load;
-      alpha_row <= alpha_load;
-    end else if (recompute_stage1) begin
-      recompute_metric <= recompute_next;
-    end
-    if (recompute_stage1) begin
-      alpha_plus1 <= recompute_next;
-    end
-    if (recompute_stage2) begin
-      alpha_plus2 <= recompute_next;
-      alpha_held <= alpha_row;
+    if (enable) begin
+      if (recompute_first) begin
+        recompute_metric <= alpha_load;
+        alpha_row <= alpha_load;
+      end else if (recompute_stage1) begin
+        recompute_metric <= recompute_next;
+      end
+      if (recompute_stage1) begin
+        alpha_plus1 <= recompute_next;
+      end
+      if (recompute_stage2) begin
+        alpha_plus2 <= recompute_next;
+        alpha_held <= alpha_row;
+      end
     end
   end
 
@@ -330,6 +340,7 @@ module turbo_siso (
   turbo_llr u_llr (
     .clk         (clk),
     .rst_n       (rst_n),
+    .enable      (enable),
     .in_valid    (llr_valid),
     .in_entry    (llr_entry),
     .in_half     (llr_half),

@@ -2,6 +2,7 @@ module turbo_window_buffer #(
   parameter int WIDTH = 29
 ) (
   input  logic             clk,
+  input  logic             enable,
   input  logic             write,
   input  logic [1:0]       write_slot,
   input  logic [4:0]       write_position,
@@ -22,21 +23,23 @@ module turbo_window_buffer #(
   logic [WIDTH-1:0] entry [4][18];
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 4; slot++) begin
-      logic rotate;
-      rotate = (a_rotate && a_select[slot]) || (b_rotate && b_select[slot]);
-      for (int position = 0; position < 18; position++) begin
-        if (rotate) begin
-          if (position == 0) begin
-            entry[slot][position] <= entry[slot][17];
-          end else if (position == 6 && slot == 1 && short_window) begin
-            // the 12-step last window always lands in slot 1
-            entry[slot][position] <= entry[slot][17];
-          end else begin
-            entry[slot][position] <= entry[slot][position - 1];
+    if (enable) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        logic rotate;
+        rotate = (a_rotate && a_select[slot]) || (b_rotate && b_select[slot]);
+        for (int position = 0; position < 18; position++) begin
+          if (rotate) begin
+            if (position == 0) begin
+              entry[slot][position] <= entry[slot][17];
+            end else if (position == 6 && slot == 1 && short_window) begin
+              // the 12-step last window always lands in slot 1
+              entry[slot][position] <= entry[slot][17];
+            end else begin
+              entry[slot][position] <= entry[slot][position - 1];
+            end
+          end else if (write && write_slot == 2'(slot) && write_position == 5'(position)) begin
+            entry[slot][position] <= write_data;
           end
-        end else if (write && write_slot == 2'(slot) && write_position == 5'(position)) begin
-          entry[slot][position] <= write_data;
         end
       end
     end
