@@ -172,7 +172,6 @@ module ldpc_decoder (
   logic [159:0] check_wdata;
   logic [63:0]  post_wdata;
 
-  logic lane_clock;
   logic lane_enable;
 
   function automatic logic killed(input logic live, input logic tag, input logic kill_now, input logic dead_tag);
@@ -368,13 +367,6 @@ module ldpc_decoder (
   // lanes
   assign lane_enable = state == DECODE;
 
-  clock_gate u_lane_gate (
-    .clk         (clk),
-    .enable      (lane_enable),
-    .test_enable (scan_en),
-    .gclk        (lane_clock)
-  );
-
   assign check_row_in = {chk2_rdata, chk1_rdata, chk0_rdata};
   assign old_load = valid[2] & tokens[2].first;
   assign old_upper_load = valid[3] & tokens[3].first & ~tokens[3].first_iteration;
@@ -400,7 +392,8 @@ module ldpc_decoder (
 
   for (genvar l = 0; l < 8; l++) begin : g_lane
     ldpc_lane u_lane (
-      .clk              (lane_clock),
+      .clk              (clk),
+      .enable           (lane_enable),
       .old_load         (old_load),
       .old_offset1         (old_offset1[l]),
       .old_offset2         (old_offset2[l]),

@@ -1,5 +1,6 @@
 module ldpc_lane (
   input  logic        clk,
+  input  logic        enable,
 
   input  logic        old_load,
   input  logic [4:0]  old_offset1,
@@ -87,13 +88,15 @@ module ldpc_lane (
 
   // old check message
   always_ff @(posedge clk) begin
-    if (old_load) begin
-      saved_offset1 <= old_offset1;
-      saved_offset2 <= old_offset2;
-      saved_index <= old_index;
-      saved_signs <= old_signs;
-    end else if (old_upper_load) begin
-      saved_signs <= (saved_signs & ~old_upper_mask) | (old_upper_signs & old_upper_mask);
+    if (enable) begin
+      if (old_load) begin
+        saved_offset1 <= old_offset1;
+        saved_offset2 <= old_offset2;
+        saved_index <= old_index;
+        saved_signs <= old_signs;
+      end else if (old_upper_load) begin
+        saved_signs <= (saved_signs & ~old_upper_mask) | (old_upper_signs & old_upper_mask);
+      end
     end
   end
 
@@ -109,9 +112,11 @@ module ldpc_lane (
   end
 
   always_ff @(posedge clk) begin
-    q1 <= subtract_q;
-    hard1 <= posterior[7];
-    syndrome <= syndrome_next;
+    if (enable) begin
+      q1 <= subtract_q;
+      hard1 <= posterior[7];
+      syndrome <= syndrome_next;
+    end
   end
 
   // magnitude
@@ -121,10 +126,12 @@ module ldpc_lane (
   end
 
   always_ff @(posedge clk) begin
-    q2 <= q1;
-    hard2 <= hard1;
-    magnitude2 <= magnitude_next;
-    negative2 <= q1[8];
+    if (enable) begin
+      q2 <= q1;
+      hard2 <= hard1;
+      magnitude2 <= magnitude_next;
+      negative2 <= q1[8];
+    end
   end
 
   // minimum loop, one edge a cycle
@@ -147,16 +154,18 @@ module ldpc_lane (
   end
 
   always_ff @(posedge clk) begin
-    min1 <= min1_next;
-    min2 <= min2_next;
-    min_index <= min_index_next;
-    parity <= parity_next;
-    negatives <= negatives_next;
+    if (enable) begin
+      min1 <= min1_next;
+      min2 <= min2_next;
+      min_index <= min_index_next;
+      parity <= parity_next;
+      negatives <= negatives_next;
+    end
   end
 
   // results keep the offset magnitudes, which are all that the check row needs
   always_ff @(posedge clk) begin
-    if (minimum_last) begin
+    if (enable && minimum_last) begin
       result_offset1 <= min1_next - {4'd0, min1_next != 5'd0};
       result_offset2 <= min2_next - {4'd0, min2_next != 5'd0};
       result_index <= min_index_next;
@@ -167,9 +176,11 @@ module ldpc_lane (
 
   // q store until the group's minimum is known
   always_ff @(posedge clk) begin
-    delay_line[0] <= {hard2, q2};
-    for (int i = 1; i < DELAY; i++) begin
-      delay_line[i] <= delay_line[i - 1];
+    if (enable) begin
+      delay_line[0] <= {hard2, q2};
+      for (int i = 1; i < DELAY; i++) begin
+        delay_line[i] <= delay_line[i - 1];
+      end
     end
   end
 
@@ -201,9 +212,11 @@ module ldpc_lane (
   end
 
   always_ff @(posedge clk) begin
-    updated <= saturated;
-    updated_late <= updated;
-    changed <= saturated[7] ^ update_hard;
+    if (enable) begin
+      updated <= saturated;
+      updated_late <= updated;
+      changed <= saturated[7] ^ update_hard;
+    end
   end
 
   assign posterior_out = write_odd ? updated_late : updated;
