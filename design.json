@@ -4,7 +4,6 @@
     "rtl/turbo_trellis.sv",
     "rtl/apb_registers.sv",
     "rtl/check_codec.sv",
-    "rtl/clock_gate.sv",
     "rtl/config_receiver.sv",
     "rtl/decoder_control.sv",
     "rtl/fec_decoder.sv",

@@ -198,7 +198,8 @@ module fec_decoder (
   logic [31:0] check2_wdata;
   logic [31:0] check2_rdata;
 
-  // scan chains are stitched after synthesis
+  // scan chains are stitched after synthesis, which also ties scan_en to the test pin of
+  // every clock gate
   assign scan_out = 8'd0;
 
   // each domain also synchronizes the other domain's reset, to clear its side of the
@@ -361,7 +362,6 @@ module fec_decoder (
   ldpc_decoder u_ldpc (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
     .start        (ldpc_start),
     .start_code   (start_code),
     .start_iter   (start_iter),
@@ -413,7 +413,6 @@ module fec_decoder (
   turbo_decoder u_turbo (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
     .start        (turbo_start),
     .start_code   (start_code),
     .start_iter   (start_iter),

@@ -1,7 +1,6 @@
 module ldpc_decoder (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        start,
   input  logic [1:0]  start_code,

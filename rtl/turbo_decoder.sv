@@ -1,7 +1,6 @@
 module turbo_decoder (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
 
   // dispatch
   input  logic         start,

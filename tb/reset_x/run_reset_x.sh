@@ -34,14 +34,14 @@ units=$(ls "$source"/*.sv | grep -v -e /ldpc_tables_pkg.sv -e /turbo_trellis.sv 
 # generic netlist
 # Icarus 13 rejects the RTL (unpacked array parameters in ldpc_decoder, named struct patterns
 # in turbo_llr and turbo_schedule), so the bench runs on a netlist of yosys's generic gates.
-# The macros and the clock gate cell stay black boxes and get their models in the simulation.
+# The macros stay black boxes and get their models in the simulation.
 # Synthesis takes about two minutes and Icarus about five to elaborate the netlist, so both
 # results are kept until a source changes.
 stamp=$(cat $packages $units tb/reset_x/run_reset_x.sh | sha256sum | cut -c1-16)
 if [ ! -s "$work/netlist.v" ] || [ "$(cat "$work/netlist.sha" 2>/dev/null)" != "$stamp" ]; then
   rm -f "$work/netlist.v" "$work/netlist.sha"
   yosys -q -l "$work/yosys.log" -p "
-    read_verilog -lib -DFUNCTIONAL $models tb/unit/sg13g2_slgcp_1.v
+    read_verilog -lib -DFUNCTIONAL $models
     read_slang --top fec_decoder -j 2 $packages $units
     synth -flatten -top fec_decoder -noabc
     tee -q -o $work/netlist.stat stat
@@ -50,11 +50,11 @@ if [ ! -s "$work/netlist.v" ] || [ "$(cat "$work/netlist.sha" 2>/dev/null)" != "
   echo "$stamp" > "$work/netlist.sha"
 fi
 
-bench=$(cat tb/reset_x/reset_x_tb.sv tb/unit/sg13g2_slgcp_1.v | sha256sum | cut -c1-16)
+bench=$(cat tb/reset_x/reset_x_tb.sv | sha256sum | cut -c1-16)
 if [ ! -s "$work/reset_x.vvp" ] || [ "$(cat "$work/reset_x.sha" 2>/dev/null)" != "$stamp$bench" ]; then
   rm -f "$work/reset_x.vvp" "$work/reset_x.sha"
   iverilog -g2012 -DFUNCTIONAL -o "$work/reset_x.vvp" -s reset_x_tb \
-    tb/reset_x/reset_x_tb.sv "$work/netlist.v" tb/unit/sg13g2_slgcp_1.v $models \
+    tb/reset_x/reset_x_tb.sv "$work/netlist.v" $models \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$work/iverilog.log" 2>&1 \
     || { cat "$work/iverilog.log"; exit 1; }
   echo "$stamp$bench" > "$work/reset_x.sha"

@@ -12,7 +12,6 @@ module ldpc_decoder_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic scan_en = 1'b0;
 
   always #3.636 clk = ~clk;
 

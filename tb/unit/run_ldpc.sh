@@ -13,9 +13,7 @@ verilator --binary --timing -j 2 -O2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-styl
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-  "$root/tb/unit/sg13g2_slgcp_1.v" \
   "$root/rtl/ldpc_tables_pkg.sv" \
-  "$root/rtl/clock_gate.sv" \
   "$root/rtl/sram_256x64.sv" \
   "$root/rtl/sram_256x48.sv" \
   "$root/rtl/sram_256x32.sv" \

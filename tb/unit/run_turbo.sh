@@ -23,8 +23,6 @@ verilator --binary --timing -j 3 -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESC
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-  "$here/sg13g2_slgcp_1.v" \
-  "$rtl/clock_gate.sv" \
   "$rtl/sram_256x64.sv" "$rtl/sram_256x48.sv" "$rtl/sram_256x32.sv" \
   "$rtl/turbo_trellis.sv" "$rtl/turbo_branch.sv" "$rtl/turbo_acs.sv" \
   "$rtl/turbo_llr.sv" "$rtl/turbo_window_buffer.sv" "$rtl/turbo_siso.sv" \

@@ -77,7 +77,6 @@ module turbo_decoder_tb;
   turbo_decoder u_dut (
     .clk          (clk),
     .rst_n        (rst_n),
-    .scan_en      (1'b0),
     .start        (start),
     .start_code   (2'd3),
     .start_iter   (4'(iterations)),

@@ -1,7 +1,6 @@
 module ldpc_decoder (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        start,
   input  logic [1:0]  start_code,
   input  logic [3:0]  start_iter,
@@ -77,7 +76,6 @@ module ldpc_decoder (
   stand_in_decoder #(.TURBO(1'b0)) u_stand_in (
     .clk          (clk),
     .rst_n        (rst_n),
-    .scan_en      (scan_en),
     .start        (start),
     .start_code   (start_code),
     .start_iter   (start_iter),

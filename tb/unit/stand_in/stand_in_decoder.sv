@@ -3,7 +3,6 @@ module stand_in_decoder #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        start,
   input  logic [1:0]  start_code,
   input  logic [3:0]  start_iter,
@@ -235,8 +234,5 @@ module stand_in_decoder #(
       endcase
     end
   end
-
-  logic unused_scan;
-  assign unused_scan = scan_en;
 
 endmodule
