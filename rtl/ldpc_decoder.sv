@@ -171,16 +171,19 @@ module ldpc_decoder (
   logic [159:0] check_wdata;
   logic [63:0]  post_wdata;
 
-  logic lane_enable;
+  logic [7:0] lane_enable;
 
   function automatic logic killed(input logic live, input logic tag, input logic kill_now, input logic dead_tag);
     killed = ~live | (kill_now & (tag == dead_tag));
   endfunction
 
   // codeword sequence
+  // lane_enable holds one copy of (state == DECODE) for each lane, so that each lane's
+  // enable leaves a register of its own.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      lane_enable <= '0;
       rate <= '0;
       iteration_limit <= 4'd1;
       early_stop <= 1'b0;
@@ -205,12 +208,14 @@ module ldpc_decoder (
         COPY: begin
           if (copy_done) begin
             state <= DECODE;
+            lane_enable <= '1;
             decode_begin <= 1'b1;
           end
         end
         DECODE: begin
           if (stopping & ~pipeline_busy & ~schedule_busy) begin
             state <= OUTPUT;
+            lane_enable <= '0;
             output_begin <= 1'b1;
           end
         end
@@ -364,8 +369,6 @@ module ldpc_decoder (
   end
 
   // lanes
-  assign lane_enable = state == DECODE;
-
   assign check_row_in = {chk2_rdata, chk1_rdata, chk0_rdata};
   assign old_load = valid[2] & tokens[2].first;
   assign old_upper_load = valid[3] & tokens[3].first & ~tokens[3].first_iteration;
@@ -392,7 +395,7 @@ module ldpc_decoder (
   for (genvar l = 0; l < 8; l++) begin : g_lane
     ldpc_lane u_lane (
       .clk              (clk),
-      .enable           (lane_enable),
+      .enable           (lane_enable[l]),
       .old_load         (old_load),
       .old_offset1         (old_offset1[l]),
       .old_offset2         (old_offset2[l]),

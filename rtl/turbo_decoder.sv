@@ -59,7 +59,7 @@ module turbo_decoder (
   output logic [7:0]   hd_status
 );
 
-  logic         siso_enable;
+  logic [6:0]   siso_enable;
 
   logic         chk_ce;
   logic         chk_we;
@@ -226,7 +226,12 @@ module turbo_decoder (
   turbo_siso u_siso (
     .clk                   (clk),
     .rst_n                 (rst_n),
-    .enable                (siso_enable),
+    .forward_enable        (siso_enable[0]),
+    .acquire_enable        (siso_enable[1]),
+    .backward_enable       (siso_enable[2]),
+    .recompute_enable      (siso_enable[3]),
+    .buffer_enable         (siso_enable[4]),
+    .llr_enable            (siso_enable[5]),
     .interleaved           (interleaved),
     .hard                  (hard),
     .step_valid            (step_valid),
@@ -267,7 +272,7 @@ module turbo_decoder (
   turbo_output u_output (
     .clk           (clk),
     .rst_n         (rst_n),
-    .enable        (siso_enable),
+    .enable        (siso_enable[6]),
     .pass_start    (pass_start),
     .interleaved   (interleaved),
     .hard          (hard),

@@ -9,7 +9,7 @@ module turbo_schedule (
   input  logic         start_lenerr,
   output logic         can_start,
   output logic         owns_memory,
-  output logic         siso_enable,
+  output logic [6:0]   siso_enable,
 
   // input ring
   output logic         in0_ce,
@@ -136,13 +136,16 @@ module turbo_schedule (
   assign finishing = busy && !waiting && !begin_codeword && pack_done;
   assign can_start = !busy;
   assign owns_memory = busy || deinterleave_reading;
-  assign siso_enable = busy;
 
   // A pass starts in the cycle after the last word is packed. The first
   // interleaved pass also waits until the previous codeword's decisions are read.
+  // siso_enable holds one copy of busy for each group of SISO registers that it enables
+  // (forward, acquisition, backward and recompute units, window buffer, LLR unit, packer),
+  // so that no enable net reaches more than one group.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
+      siso_enable <= '0;
       begin_codeword <= 1'b0;
       pass <= '0;
       last_pass <= '0;
@@ -154,6 +157,7 @@ module turbo_schedule (
       begin_codeword <= start;
       if (start) begin
         busy <= 1'b1;
+        siso_enable <= '1;
         pass <= '0;
         last_pass <= 4'(5'(start_iter) * 5'd2 - 5'd1);
         first_word <= start_word;
@@ -163,6 +167,7 @@ module turbo_schedule (
       end else if (finishing) begin
         if (pass == last_pass) begin
           busy <= 1'b0;
+          siso_enable <= '0;
         end else begin
           pass <= pass + 4'd1;
           waiting <= (pass == 4'd0) && deinterleave_reading;

@@ -1,7 +1,15 @@
 module turbo_siso (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              enable,
+
+  // pass enable, one copy for each group of registers
+  input  logic              forward_enable,
+  input  logic              acquire_enable,
+  input  logic              backward_enable,
+  input  logic              recompute_enable,
+  input  logic              buffer_enable,
+  input  logic              llr_enable,
+
   input  logic              interleaved,
   input  logic              hard,
 
@@ -90,7 +98,7 @@ module turbo_siso (
     .WIDTH (29)
   ) u_buffer (
     .clk            (clk),
-    .enable         (enable),
+    .enable         (buffer_enable),
     .write          (step_valid),
     .write_slot     (step_slot),
     .write_position (step_position),
@@ -180,16 +188,24 @@ module turbo_siso (
       recompute_stage1 <= 1'b0;
       recompute_stage2 <= 1'b0;
       alpha_store_valid <= 1'b0;
-    end else if (enable) begin
-      forward_step <= step_valid;
-      forward_keep <= step_valid & step_keep;
-      acquire_step <= acquire_read;
-      acquire_done <= acquire_read & acquire_last;
-      backward_acs <= backward_read & backward_step;
-      llr_valid <= backward_read & backward_output;
-      recompute_stage1 <= recompute_first;
-      recompute_stage2 <= recompute_second;
-      alpha_store_valid <= forward_step & forward_keep;
+    end else begin
+      if (forward_enable) begin
+        forward_step <= step_valid;
+        forward_keep <= step_valid & step_keep;
+        alpha_store_valid <= forward_step & forward_keep;
+      end
+      if (acquire_enable) begin
+        acquire_step <= acquire_read;
+        acquire_done <= acquire_read & acquire_last;
+      end
+      if (backward_enable) begin
+        backward_acs <= backward_read & backward_step;
+        llr_valid <= backward_read & backward_output;
+      end
+      if (recompute_enable) begin
+        recompute_stage1 <= recompute_first;
+        recompute_stage2 <= recompute_second;
+      end
     end
   end
 
@@ -201,13 +217,13 @@ module turbo_siso (
   step_t            backward_raw;
 
   always_ff @(posedge clk) begin
-    if (enable && step_valid) begin
+    if (forward_enable && step_valid) begin
       forward_branch <= forward_branch_next;
     end
-    if (enable && acquire_read) begin
+    if (acquire_enable && acquire_read) begin
       acquire_branch <= acquire_branch_next;
     end
-    if (enable && backward_read) begin
+    if (backward_enable && backward_read) begin
       backward_branch <= backward_branch_next;
       backward_raw <= backward_in;
       llr_entry <= backward_entry;
@@ -215,7 +231,7 @@ module turbo_siso (
       llr_short <= backward_terminated;
       llr_alpha_select <= backward_alpha_select;
     end
-    if (enable && (recompute_first || recompute_second)) begin
+    if (recompute_enable && (recompute_first || recompute_second)) begin
       recompute_branch <= recompute_branch_next;
     end
   end
@@ -254,7 +270,7 @@ module turbo_siso (
   );
 
   always_ff @(posedge clk) begin
-    if (enable) begin
+    if (forward_enable) begin
       if (forward_start) begin
         forward_metric <= TERMINATED;
       end else if (forward_step) begin
@@ -269,7 +285,7 @@ module turbo_siso (
   // The last acquisition step goes straight to the handoff register, so the
   // next acquisition can be initialized in the same cycle.
   always_ff @(posedge clk) begin
-    if (enable) begin
+    if (acquire_enable) begin
       if (acquire_init) begin
         acquire_metric <= acquire_terminated ? TERMINATED : '0;
       end else if (acquire_step) begin
@@ -282,7 +298,7 @@ module turbo_siso (
   end
 
   always_ff @(posedge clk) begin
-    if (enable) begin
+    if (backward_enable) begin
       if (backward_init) begin
         backward_metric <= backward_terminated ? TERMINATED : handoff;
       end else if (backward_acs) begin
@@ -309,7 +325,7 @@ module turbo_siso (
   );
 
   always_ff @(posedge clk) begin
-    if (enable) begin
+    if (recompute_enable) begin
       if (recompute_first) begin
         recompute_metric <= alpha_load;
         alpha_row <= alpha_load;
@@ -340,7 +356,7 @@ module turbo_siso (
   turbo_llr u_llr (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (enable),
+    .enable      (llr_enable),
     .in_valid    (llr_valid),
     .in_entry    (llr_entry),
     .in_half     (llr_half),
