@@ -113,7 +113,7 @@ module turbo_decoder (
   logic [7:0]   out_bank0;
   logic [7:0]   out_bank1;
 
-  logic         pass_start;
+  logic         output_start;
   logic         write_request;
   logic [7:0]   write_address;
   logic [63:0]  write_bank0;
@@ -123,6 +123,7 @@ module turbo_decoder (
   logic         pack_reading;
   logic         pack_last;
   logic         pack_done;
+  logic         pack_done_next;
 
   turbo_schedule u_schedule (
     .clk                   (clk),
@@ -198,7 +199,7 @@ module turbo_decoder (
     .recompute_second      (recompute_second),
     .recompute_tap         (recompute_tap),
     .alpha_load            (alpha_load),
-    .pass_start            (pass_start),
+    .output_start          (output_start),
     .write_request         (write_request),
     .write_address         (write_address),
     .write_bank0           (write_bank0),
@@ -207,7 +208,8 @@ module turbo_decoder (
     .pack_entry            (pack_entry),
     .pack_reading          (pack_reading),
     .pack_last             (pack_last),
-    .pack_done             (pack_done)
+    .pack_done             (pack_done),
+    .pack_done_next        (pack_done_next)
   );
 
   turbo_interleaver u_interleaver (
@@ -273,7 +275,7 @@ module turbo_decoder (
     .clk           (clk),
     .rst_n         (rst_n),
     .enable        (siso_enable[6]),
-    .pass_start    (pass_start),
+    .pass_start    (output_start),
     .interleaved   (interleaved),
     .hard          (hard),
     .in_valid      (out_valid),
@@ -290,7 +292,8 @@ module turbo_decoder (
     .entry         (pack_entry),
     .reading       (pack_reading),
     .last_write    (pack_last),
-    .done          (pack_done)
+    .done          (pack_done),
+    .done_next     (pack_done_next)
   );
 
   // one check row spans the three check memories

@@ -24,7 +24,8 @@ module turbo_output (
   output logic [4:0]  entry,
   output logic        reading,
   output logic        last_write,
-  output logic        done
+  output logic        done,
+  output logic        done_next
 );
 
   localparam logic [7:0] X_BASE = 8'd0;
@@ -66,13 +67,32 @@ module turbo_output (
   assign last_entry = packed_count == 10'(OUTPUTS - 1);
   assign word_full = hard ? (slot == 6'd63) : (slot[2:0] == 3'd7);
 
+  // the schedule registers its pass start a cycle ahead, so it also needs done_next
+  always_comb begin
+    done_next = done;
+    if (enable) begin
+      if (pass_start) begin
+        done_next = 1'b0;
+      end else if (take && entry == length - 5'd1) begin
+        done_next = last_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= done_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       complete <= '0;
       window <= '0;
       entry <= '0;
       reading <= 1'b0;
-      done <= 1'b0;
       packed_count <= '0;
       slot <= '0;
       word_count <= '0;
@@ -82,7 +102,6 @@ module turbo_output (
         window <= '0;
         entry <= '0;
         reading <= 1'b0;
-        done <= 1'b0;
         packed_count <= '0;
         slot <= '0;
         word_count <= '0;
@@ -105,7 +124,6 @@ module turbo_output (
             entry <= '0;
             window <= window + 6'd1;
             reading <= 1'b0;
-            done <= last_entry;
           end else begin
             entry <= entry + 5'd1;
             reading <= 1'b1;

@@ -88,7 +88,7 @@ module turbo_schedule (
   output logic [143:0] alpha_load,
 
   // packer
-  output logic         pass_start,
+  output logic         output_start,
   input  logic         write_request,
   input  logic [7:0]   write_address,
   input  logic [63:0]  write_bank0,
@@ -97,7 +97,8 @@ module turbo_schedule (
   input  logic [4:0]   pack_entry,
   input  logic         pack_reading,
   input  logic         pack_last,
-  input  logic         pack_done
+  input  logic         pack_done,
+  input  logic         pack_done_next
 );
 
   localparam int STEPS = 894;
@@ -118,27 +119,63 @@ module turbo_schedule (
 
   // codeword and pass state
   logic       busy;
+  logic       busy_next;
   logic       begin_codeword;
   logic [3:0] pass;
+  logic [3:0] pass_next;
   logic [3:0] last_pass;
+  logic [3:0] last_pass_next;
   logic [8:0] first_word;
   logic [3:0] iterations;
   logic       length_error;
   logic       first_pass;
   logic       waiting;
+  logic       waiting_next;
   logic       finishing;
+  logic       finishing_next;
   logic       pass_end;
+  logic       pass_start;
+  logic       pass_start_next;
   logic       deinterleave_reading;
+  logic       deinterleave_next;
 
   assign first_pass = pass == 4'd0;
   assign interleaved = pass[0];
   assign hard = pass == last_pass;
   assign finishing = busy && !waiting && !begin_codeword && pack_done;
+  assign pass_end = finishing && pass == last_pass;
   assign can_start = !busy;
   assign owns_memory = busy || deinterleave_reading;
 
   // A pass starts in the cycle after the last word is packed. The first
   // interleaved pass also waits until the previous codeword's decisions are read.
+  assign busy_next = start || (busy && !pass_end);
+
+  always_comb begin
+    pass_next = pass;
+    last_pass_next = last_pass;
+    waiting_next = waiting && deinterleave_reading;
+    if (start) begin
+      pass_next = '0;
+      last_pass_next = 4'(5'(start_iter) * 5'd2 - 5'd1);
+      waiting_next = 1'b0;
+    end else if (finishing) begin
+      waiting_next = waiting;
+      if (pass != last_pass) begin
+        pass_next = pass + 4'd1;
+        waiting_next = (pass == 4'd0) && deinterleave_reading;
+      end
+    end
+  end
+
+  // The pass start is registered from the next state, because it clears the 144 forward
+  // metrics, the packer and the schedule's counters: each of these takes its own copy
+  // (forward_start, output_start, pass_start).
+  assign finishing_next = busy_next && !waiting_next && !start && pack_done_next;
+  assign pass_start_next = start
+                        || (finishing_next && pass_next != last_pass_next && !(pass_next == 4'd0 && deinterleave_next))
+                        || (waiting_next && !deinterleave_next);
+
   // siso_enable holds one copy of busy for each group of SISO registers that it enables
   // (forward, acquisition, backward and recompute units, window buffer, LLR unit, packer),
   // so that no enable net reaches more than one group.
@@ -149,39 +186,30 @@ module turbo_schedule (
       begin_codeword <= 1'b0;
       pass <= '0;
       last_pass <= '0;
+      waiting <= 1'b0;
+      pass_start <= 1'b0;
+      forward_start <= 1'b0;
+      output_start <= 1'b0;
       first_word <= '0;
       iterations <= '0;
       length_error <= 1'b0;
-      waiting <= 1'b0;
     end else begin
+      busy <= busy_next;
+      siso_enable <= {7{busy_next}};
       begin_codeword <= start;
+      pass <= pass_next;
+      last_pass <= last_pass_next;
+      waiting <= waiting_next;
+      pass_start <= pass_start_next;
+      forward_start <= pass_start_next;
+      output_start <= pass_start_next;
       if (start) begin
-        busy <= 1'b1;
-        siso_enable <= '1;
-        pass <= '0;
-        last_pass <= 4'(5'(start_iter) * 5'd2 - 5'd1);
         first_word <= start_word;
         iterations <= start_iter;
         length_error <= start_lenerr;
-        waiting <= 1'b0;
-      end else if (finishing) begin
-        if (pass == last_pass) begin
-          busy <= 1'b0;
-          siso_enable <= '0;
-        end else begin
-          pass <= pass + 4'd1;
-          waiting <= (pass == 4'd0) && deinterleave_reading;
-        end
-      end else if (waiting && !deinterleave_reading) begin
-        waiting <= 1'b0;
       end
     end
   end
-
-  assign pass_end = finishing && pass == last_pass;
-  assign pass_start = begin_codeword || (finishing && pass != last_pass && !(pass == 4'd0 && deinterleave_reading))
-                    || (waiting && !deinterleave_reading);
-  assign forward_start = pass_start;
 
   // Both generators restart while the last word of a pass is packed, unless
   // the deinterleave still walks the natural order.
@@ -883,19 +911,21 @@ module turbo_schedule (
                            && (3'(hd_count) + 3'(hd_inflight) < 3'd5);
   assign inverse_advance = deinterleave_issue || (fetch_issue && !interleaved && fetch_needs_post);
 
+  assign deinterleave_next = pass_end
+                          || (deinterleave_reading && !(deinterleave_issue && deinterleave_count == 10'(OUTPUTS - 1)));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       deinterleave_reading <= 1'b0;
       deinterleave_count <= '0;
       deinterleave_status <= '0;
-    end else if (pass_end) begin
-      deinterleave_reading <= 1'b1;
-      deinterleave_count <= '0;
-      deinterleave_status <= {length_error, 1'b0, iterations, 2'd3};
-    end else if (deinterleave_issue) begin
-      deinterleave_count <= deinterleave_count + 10'd1;
-      if (deinterleave_count == 10'(OUTPUTS - 1)) begin
-        deinterleave_reading <= 1'b0;
+    end else begin
+      deinterleave_reading <= deinterleave_next;
+      if (pass_end) begin
+        deinterleave_count <= '0;
+        deinterleave_status <= {length_error, 1'b0, iterations, 2'd3};
+      end else if (deinterleave_issue) begin
+        deinterleave_count <= deinterleave_count + 10'd1;
       end
     end
   end
