@@ -103,7 +103,7 @@ module turbo_decoder (
   logic         short_window;
   logic         recompute_first;
   logic         recompute_second;
-  logic [11:0]  recompute_tap;
+  logic [2:0][11:0] recompute_tap;
   logic [143:0] alpha_load;
 
   logic         out_valid;

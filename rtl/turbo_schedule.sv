@@ -84,7 +84,7 @@ module turbo_schedule (
   output logic         short_window,
   output logic         recompute_first,
   output logic         recompute_second,
-  output logic [11:0]  recompute_tap,
+  output logic [2:0][11:0] recompute_tap,
   output logic [143:0] alpha_load,
 
   // packer
@@ -618,7 +618,8 @@ module turbo_schedule (
   assign tap_ahead = alpha_active && alpha_phase == 2'd1 && !pass_start;
 
   // The tap select is one-hot over slot and position (13, 15 and 16 of each slot). The
-  // first tap of a group reads one place lower because the slot has not turned yet.
+  // first tap of a group reads one place lower because the slot has not turned yet. Each
+  // third of the tap word has its own copy of the select.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recompute_first <= 1'b0;
@@ -632,11 +633,13 @@ module turbo_schedule (
         recompute_top <= alpha_group == 3'd0;
         recompute_slot <= alpha_window[1:0];
       end
-      for (int slot = 0; slot < 4; slot++) begin
-        recompute_tap[3 * slot] <= tap_ahead && alpha_window[1:0] == 2'(slot) && alpha_group != 3'd0;
-        recompute_tap[3 * slot + 1] <= (tap_ahead && alpha_window[1:0] == 2'(slot) && alpha_group == 3'd0)
-                                       || (recompute_first && recompute_slot == 2'(slot) && !recompute_top);
-        recompute_tap[3 * slot + 2] <= recompute_first && recompute_slot == 2'(slot) && recompute_top;
+      for (int copy = 0; copy < 3; copy++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          recompute_tap[copy][3 * slot] <= tap_ahead && alpha_window[1:0] == 2'(slot) && alpha_group != 3'd0;
+          recompute_tap[copy][3 * slot + 1] <= (tap_ahead && alpha_window[1:0] == 2'(slot) && alpha_group == 3'd0)
+                                               || (recompute_first && recompute_slot == 2'(slot) && !recompute_top);
+          recompute_tap[copy][3 * slot + 2] <= recompute_first && recompute_slot == 2'(slot) && recompute_top;
+        end
       end
       tap_second <= recompute_first;
     end

@@ -45,7 +45,7 @@ module turbo_siso (
   // forward metric recompute
   input  logic              recompute_first,
   input  logic              recompute_second,
-  input  logic [11:0]       recompute_tap,
+  input  logic [2:0][11:0]  recompute_tap,
   input  logic [143:0]      alpha_load,
 
   // extrinsic output

@@ -12,7 +12,7 @@ module turbo_window_buffer #(
   input  logic             b_rotate,
   input  logic [3:0]       b_select,
   input  logic             short_window,
-  input  logic [11:0]      tap_select,
+  input  logic [2:0][11:0] tap_select,
   output logic [WIDTH-1:0] a_tail,
   output logic [WIDTH-1:0] b_tail,
   output logic [WIDTH-1:0] tap
@@ -46,7 +46,8 @@ module turbo_window_buffer #(
   end
 
   // The selects arrive one-hot from registers, so each read is a flat AND-OR
-  // rather than a decoder ahead of a multiplexer.
+  // rather than a decoder ahead of a multiplexer. The tap select comes in three copies,
+  // each serving a third of the word.
   always_comb begin
     a_tail = '0;
     b_tail = '0;
@@ -54,9 +55,11 @@ module turbo_window_buffer #(
     for (int slot = 0; slot < 4; slot++) begin
       a_tail = a_tail | (entry[slot][17] & {WIDTH{a_select[slot]}});
       b_tail = b_tail | (entry[slot][17] & {WIDTH{b_select[slot]}});
-      tap = tap | (entry[slot][13] & {WIDTH{tap_select[3 * slot]}})
-                | (entry[slot][15] & {WIDTH{tap_select[3 * slot + 1]}})
-                | (entry[slot][16] & {WIDTH{tap_select[3 * slot + 2]}});
+      for (int b = 0; b < WIDTH; b++) begin
+        tap[b] = tap[b] | (entry[slot][13][b] & tap_select[b * 3 / WIDTH][3 * slot])
+                        | (entry[slot][15][b] & tap_select[b * 3 / WIDTH][3 * slot + 1])
+                        | (entry[slot][16][b] & tap_select[b * 3 / WIDTH][3 * slot + 2]);
+      end
     end
   end
 
