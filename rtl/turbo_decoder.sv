@@ -59,7 +59,13 @@ module turbo_decoder (
   output logic [7:0]   hd_status
 );
 
-  logic [6:0]   siso_enable;
+  logic         forward_enable;
+  logic         acquire_enable;
+  logic         backward_enable;
+  logic         recompute_enable;
+  logic         buffer_enable;
+  logic         llr_enable;
+  logic         output_enable;
 
   logic         chk_ce;
   logic         chk_we;
@@ -134,7 +140,13 @@ module turbo_decoder (
     .start_lenerr          (start_lenerr),
     .can_start             (can_start),
     .owns_memory           (owns_memory),
-    .siso_enable           (siso_enable),
+    .forward_enable        (forward_enable),
+    .acquire_enable        (acquire_enable),
+    .backward_enable       (backward_enable),
+    .recompute_enable      (recompute_enable),
+    .buffer_enable         (buffer_enable),
+    .llr_enable            (llr_enable),
+    .output_enable         (output_enable),
     .in0_ce                (in0_ce),
     .in0_addr              (in0_addr),
     .in0_rdata             (in0_rdata),
@@ -228,12 +240,12 @@ module turbo_decoder (
   turbo_siso u_siso (
     .clk                   (clk),
     .rst_n                 (rst_n),
-    .forward_enable        (siso_enable[0]),
-    .acquire_enable        (siso_enable[1]),
-    .backward_enable       (siso_enable[2]),
-    .recompute_enable      (siso_enable[3]),
-    .buffer_enable         (siso_enable[4]),
-    .llr_enable            (siso_enable[5]),
+    .forward_enable        (forward_enable),
+    .acquire_enable        (acquire_enable),
+    .backward_enable       (backward_enable),
+    .recompute_enable      (recompute_enable),
+    .buffer_enable         (buffer_enable),
+    .llr_enable            (llr_enable),
     .interleaved           (interleaved),
     .hard                  (hard),
     .step_valid            (step_valid),
@@ -274,7 +286,7 @@ module turbo_decoder (
   turbo_output u_output (
     .clk           (clk),
     .rst_n         (rst_n),
-    .enable        (siso_enable[6]),
+    .enable        (output_enable),
     .pass_start    (output_start),
     .interleaved   (interleaved),
     .hard          (hard),

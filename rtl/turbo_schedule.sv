@@ -9,7 +9,15 @@ module turbo_schedule (
   input  logic         start_lenerr,
   output logic         can_start,
   output logic         owns_memory,
-  output logic [6:0]   siso_enable,
+
+  // pass enable, one copy of busy for each group of SISO registers
+  output logic         forward_enable,
+  output logic         acquire_enable,
+  output logic         backward_enable,
+  output logic         recompute_enable,
+  output logic         buffer_enable,
+  output logic         llr_enable,
+  output logic         output_enable,
 
   // input ring
   output logic         in0_ce,
@@ -176,13 +184,20 @@ module turbo_schedule (
                         || (finishing_next && pass_next != last_pass_next && !(pass_next == 4'd0 && deinterleave_next))
                         || (waiting_next && !deinterleave_next);
 
-  // siso_enable holds one copy of busy for each group of SISO registers that it enables
-  // (forward, acquisition, backward and recompute units, window buffer, LLR unit, packer),
-  // so that no enable net reaches more than one group.
+  // Each group of SISO registers (the four ACS units, the window buffer, the LLR unit and
+  // the packer) takes its own copy of busy as its enable, so that no enable net reaches more
+  // than one group. The copies are separate registers because synthesis folds the bits of a
+  // vector register that share one input.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      siso_enable <= '0;
+      forward_enable <= 1'b0;
+      acquire_enable <= 1'b0;
+      backward_enable <= 1'b0;
+      recompute_enable <= 1'b0;
+      buffer_enable <= 1'b0;
+      llr_enable <= 1'b0;
+      output_enable <= 1'b0;
       begin_codeword <= 1'b0;
       pass <= '0;
       last_pass <= '0;
@@ -195,7 +210,13 @@ module turbo_schedule (
       length_error <= 1'b0;
     end else begin
       busy <= busy_next;
-      siso_enable <= {7{busy_next}};
+      forward_enable <= busy_next;
+      acquire_enable <= busy_next;
+      backward_enable <= busy_next;
+      recompute_enable <= busy_next;
+      buffer_enable <= busy_next;
+      llr_enable <= busy_next;
+      output_enable <= busy_next;
       begin_codeword <= start;
       pass <= pass_next;
       last_pass <= last_pass_next;
