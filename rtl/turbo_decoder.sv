@@ -83,6 +83,7 @@ module turbo_decoder (
   logic [9:0]   inverse_odd;
 
   logic         interleaved;
+  logic         interleaved_next;
   logic         hard;
   logic         step_valid;
   logic [28:0]  step_data;
@@ -108,6 +109,7 @@ module turbo_decoder (
   logic [1:0]   backward_alpha_select;
   logic         short_window;
   logic         recompute_first;
+  logic         recompute_load;
   logic         recompute_second;
   logic [2:0][11:0] recompute_tap;
   logic [143:0] alpha_load;
@@ -183,6 +185,7 @@ module turbo_decoder (
     .inverse_even          (inverse_even),
     .inverse_odd           (inverse_odd),
     .interleaved           (interleaved),
+    .interleaved_next      (interleaved_next),
     .hard                  (hard),
     .step_valid            (step_valid),
     .step_data             (step_data),
@@ -208,6 +211,7 @@ module turbo_decoder (
     .backward_alpha_select (backward_alpha_select),
     .short_window          (short_window),
     .recompute_first       (recompute_first),
+    .recompute_load        (recompute_load),
     .recompute_second      (recompute_second),
     .recompute_tap         (recompute_tap),
     .alpha_load            (alpha_load),
@@ -246,7 +250,7 @@ module turbo_decoder (
     .recompute_enable      (recompute_enable),
     .buffer_enable         (buffer_enable),
     .llr_enable            (llr_enable),
-    .interleaved           (interleaved),
+    .interleaved_next      (interleaved_next),
     .hard                  (hard),
     .step_valid            (step_valid),
     .step_data             (step_data),
@@ -272,6 +276,7 @@ module turbo_decoder (
     .backward_alpha_select (backward_alpha_select),
     .short_window          (short_window),
     .recompute_first       (recompute_first),
+    .recompute_load        (recompute_load),
     .recompute_second      (recompute_second),
     .recompute_tap         (recompute_tap),
     .alpha_load            (alpha_load),

@@ -37,7 +37,9 @@ module turbo_llr (
   } side_t;
 
   // capture
-  logic              capture_valid;
+  // The valids of the capture and norm stages each enable some 300 registers of the next
+  // stage, so both come in four register copies, each serving a quarter of it.
+  logic              capture_valid [4];
   side_t             capture_side;
   logic [15:0][8:0]  capture_alpha;
   logic [15:0][8:0]  capture_beta;
@@ -46,9 +48,13 @@ module turbo_llr (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture_valid <= 1'b0;
+      for (int copy = 0; copy < 4; copy++) begin
+        capture_valid[copy] <= 1'b0;
+      end
     end else if (enable) begin
-      capture_valid <= in_valid;
+      for (int copy = 0; copy < 4; copy++) begin
+        capture_valid[copy] <= in_valid;
+      end
     end
   end
 
@@ -65,7 +71,7 @@ module turbo_llr (
   end
 
   // normalize, half-step terms through each middle state
-  logic                    norm_valid;
+  logic                    norm_valid [4];
   side_t                   norm_side;
   logic signed [8:0]       relative_alpha [16];
   logic signed [8:0]       relative_beta [16];
@@ -93,16 +99,22 @@ module turbo_llr (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      norm_valid <= 1'b0;
+      for (int copy = 0; copy < 4; copy++) begin
+        norm_valid[copy] <= 1'b0;
+      end
     end else if (enable) begin
-      norm_valid <= capture_valid;
+      for (int copy = 0; copy < 4; copy++) begin
+        norm_valid[copy] <= capture_valid[copy];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (enable && capture_valid) begin
+    if (enable && capture_valid[0]) begin
       norm_side <= capture_side;
-      for (int m = 0; m < 16; m++) begin
+    end
+    for (int m = 0; m < 16; m++) begin
+      if (enable && capture_valid[m / 4]) begin
         for (int u = 0; u < 2; u++) begin
           logic [3:0] source;
           logic [3:0] target;
@@ -128,28 +140,30 @@ module turbo_llr (
     if (!rst_n) begin
       tree1_valid <= 1'b0;
     end else if (enable) begin
-      tree1_valid <= norm_valid;
+      tree1_valid <= norm_valid[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (enable && norm_valid) begin
-      logic signed [10:0] into_best [16];
-      logic signed [10:0] out_of_best [16];
-      logic signed [10:0] leaf [4][16];
-      for (int m = 0; m < 16; m++) begin
-        into_best[m] = larger(11'(into[m][0]), 11'(into[m][1]));
-        out_of_best[m] = larger(11'(out_of[m][0]), 11'(out_of[m][1]));
-        leaf[0][m] = 11'(into[m][0]) + out_of_best[m];
-        leaf[1][m] = 11'(into[m][1]) + out_of_best[m];
-        leaf[2][m] = into_best[m] + 11'(out_of[m][0]);
-        leaf[3][m] = into_best[m] + 11'(out_of[m][1]);
-      end
-      for (int t = 0; t < 4; t++) begin
+    logic signed [10:0] into_best [16];
+    logic signed [10:0] out_of_best [16];
+    logic signed [10:0] leaf [4][16];
+    for (int m = 0; m < 16; m++) begin
+      into_best[m] = larger(11'(into[m][0]), 11'(into[m][1]));
+      out_of_best[m] = larger(11'(out_of[m][0]), 11'(out_of[m][1]));
+      leaf[0][m] = 11'(into[m][0]) + out_of_best[m];
+      leaf[1][m] = 11'(into[m][1]) + out_of_best[m];
+      leaf[2][m] = into_best[m] + 11'(out_of[m][0]);
+      leaf[3][m] = into_best[m] + 11'(out_of[m][1]);
+    end
+    for (int t = 0; t < 4; t++) begin
+      if (enable && norm_valid[t]) begin
         for (int k = 0; k < 8; k++) begin
           tree1[t][k] <= larger(leaf[t][2 * k], leaf[t][2 * k + 1]);
         end
       end
+    end
+    if (enable && norm_valid[0]) begin
       tree1_side <= norm_side;
     end
   end

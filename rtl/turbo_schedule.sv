@@ -66,6 +66,7 @@ module turbo_schedule (
 
   // SISO
   output logic         interleaved,
+  output logic         interleaved_next,
   output logic         hard,
   output logic         step_valid,
   output logic [28:0]  step_data,
@@ -91,6 +92,7 @@ module turbo_schedule (
   output logic [1:0]   backward_alpha_select,
   output logic         short_window,
   output logic         recompute_first,
+  output logic         recompute_load,
   output logic         recompute_second,
   output logic [2:0][11:0] recompute_tap,
   output logic [143:0] alpha_load,
@@ -149,6 +151,7 @@ module turbo_schedule (
 
   assign first_pass = pass == 4'd0;
   assign interleaved = pass[0];
+  assign interleaved_next = pass_next[0];
   assign hard = pass == last_pass;
   assign finishing = busy && !waiting && !begin_codeword && pack_done;
   assign pass_end = finishing && pass == last_pass;
@@ -630,7 +633,8 @@ module turbo_schedule (
   end
 
   // taps decided a cycle ahead: the first tap selects across the whole recompute unit, so it
-  // leaves a register of its own instead of sharing alpha_phase with the check requests
+  // leaves a register of its own instead of sharing alpha_phase with the check requests, and
+  // recompute_load is its copy for the 144-bit load of the recompute metric
   logic       tap_ahead;
   logic       tap_second;
   logic       recompute_top;
@@ -644,12 +648,14 @@ module turbo_schedule (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recompute_first <= 1'b0;
+      recompute_load <= 1'b0;
       recompute_top <= 1'b0;
       recompute_slot <= '0;
       recompute_tap <= '0;
       tap_second <= 1'b0;
     end else begin
       recompute_first <= tap_ahead;
+      recompute_load <= tap_ahead;
       if (tap_ahead) begin
         recompute_top <= alpha_group == 3'd0;
         recompute_slot <= alpha_window[1:0];

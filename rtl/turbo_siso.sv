@@ -10,7 +10,7 @@ module turbo_siso (
   input  logic              buffer_enable,
   input  logic              llr_enable,
 
-  input  logic              interleaved,
+  input  logic              interleaved_next,
   input  logic              hard,
 
   // steps from the fetch pipeline, into the forward recursion and the buffer
@@ -44,6 +44,7 @@ module turbo_siso (
 
   // forward metric recompute
   input  logic              recompute_first,
+  input  logic              recompute_load,
   input  logic              recompute_second,
   input  logic [2:0][11:0]  recompute_tap,
   input  logic [143:0]      alpha_load,
@@ -125,41 +126,65 @@ module turbo_siso (
   logic [15:0][8:0] backward_branch_next;
   logic [15:0][8:0] recompute_branch_next;
 
-  assign forward_in = unpack(stored_t'(step_data), interleaved);
-  assign acquire_in = unpack(stored_t'(acquire_tail), interleaved);
-  assign backward_in = unpack(stored_t'(backward_tail), interleaved);
+  // The pass parity selects the inputs of every branch unit and of the LLR unit, so each of
+  // them takes its own register copy, loaded from the schedule's next pass.
+  logic forward_interleaved;
+  logic acquire_interleaved;
+  logic backward_interleaved;
+  logic recompute_interleaved;
+  logic llr_interleaved;
 
-  assign recompute_in = unpack(stored_t'(tap), interleaved);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_interleaved <= 1'b0;
+      acquire_interleaved <= 1'b0;
+      backward_interleaved <= 1'b0;
+      recompute_interleaved <= 1'b0;
+      llr_interleaved <= 1'b0;
+    end else begin
+      forward_interleaved <= interleaved_next;
+      acquire_interleaved <= interleaved_next;
+      backward_interleaved <= interleaved_next;
+      recompute_interleaved <= interleaved_next;
+      llr_interleaved <= interleaved_next;
+    end
+  end
+
+  assign forward_in = unpack(stored_t'(step_data), forward_interleaved);
+  assign acquire_in = unpack(stored_t'(acquire_tail), acquire_interleaved);
+  assign backward_in = unpack(stored_t'(backward_tail), backward_interleaved);
+
+  assign recompute_in = unpack(stored_t'(tap), recompute_interleaved);
 
   turbo_branch u_forward_branch (
     .systematic0 (forward_in.systematic0),
     .systematic1 (forward_in.systematic1),
-    .parity0     (interleaved ? 5'sd0 : forward_in.parity),
-    .parity1     (interleaved ? forward_in.parity : 5'sd0),
+    .parity0     (forward_interleaved ? 5'sd0 : forward_in.parity),
+    .parity1     (forward_interleaved ? forward_in.parity : 5'sd0),
     .branch      (forward_branch_next)
   );
 
   turbo_branch u_acquire_branch (
     .systematic0 (acquire_in.systematic0),
     .systematic1 (acquire_in.systematic1),
-    .parity0     (interleaved ? 5'sd0 : acquire_in.parity),
-    .parity1     (interleaved ? acquire_in.parity : 5'sd0),
+    .parity0     (acquire_interleaved ? 5'sd0 : acquire_in.parity),
+    .parity1     (acquire_interleaved ? acquire_in.parity : 5'sd0),
     .branch      (acquire_branch_next)
   );
 
   turbo_branch u_backward_branch (
     .systematic0 (backward_in.systematic0),
     .systematic1 (backward_in.systematic1),
-    .parity0     (interleaved ? 5'sd0 : backward_in.parity),
-    .parity1     (interleaved ? backward_in.parity : 5'sd0),
+    .parity0     (backward_interleaved ? 5'sd0 : backward_in.parity),
+    .parity1     (backward_interleaved ? backward_in.parity : 5'sd0),
     .branch      (backward_branch_next)
   );
 
   turbo_branch u_recompute_branch (
     .systematic0 (recompute_in.systematic0),
     .systematic1 (recompute_in.systematic1),
-    .parity0     (interleaved ? 5'sd0 : recompute_in.parity),
-    .parity1     (interleaved ? recompute_in.parity : 5'sd0),
+    .parity0     (recompute_interleaved ? 5'sd0 : recompute_in.parity),
+    .parity1     (recompute_interleaved ? recompute_in.parity : 5'sd0),
     .branch      (recompute_branch_next)
   );
 
@@ -173,7 +198,7 @@ module turbo_siso (
   logic [4:0] llr_entry;
   logic llr_half;
   logic llr_short;
-  logic [1:0] llr_alpha_select;
+  logic [1:0][1:0] llr_alpha_select;
   logic recompute_stage1;
   logic recompute_stage2;
 
@@ -229,7 +254,9 @@ module turbo_siso (
       llr_entry <= backward_entry;
       llr_half <= backward_half;
       llr_short <= backward_terminated;
-      llr_alpha_select <= backward_alpha_select;
+      for (int copy = 0; copy < 2; copy++) begin
+        llr_alpha_select[copy] <= backward_alpha_select;
+      end
     end
     if (recompute_enable && (recompute_first || recompute_second)) begin
       recompute_branch <= recompute_branch_next;
@@ -326,7 +353,7 @@ module turbo_siso (
 
   always_ff @(posedge clk) begin
     if (recompute_enable) begin
-      if (recompute_first) begin
+      if (recompute_load) begin
         recompute_metric <= alpha_load;
         alpha_row <= alpha_load;
       end else if (recompute_stage1) begin
@@ -343,14 +370,17 @@ module turbo_siso (
   end
 
   // extrinsic
+  // The alpha select comes in two copies, each serving eight states.
   logic [143:0] llr_alpha;
 
   always_comb begin
-    case (llr_alpha_select)
-      2'd0: llr_alpha = alpha_plus2;
-      2'd1: llr_alpha = alpha_plus1;
-      default: llr_alpha = alpha_held;
-    endcase
+    for (int state = 0; state < 16; state++) begin
+      case (llr_alpha_select[state / 8])
+        2'd0: llr_alpha[9 * state +: 9] = alpha_plus2[9 * state +: 9];
+        2'd1: llr_alpha[9 * state +: 9] = alpha_plus1[9 * state +: 9];
+        default: llr_alpha[9 * state +: 9] = alpha_held[9 * state +: 9];
+      endcase
+    end
   end
 
   turbo_llr u_llr (
@@ -365,11 +395,11 @@ module turbo_siso (
     .beta        (backward_metric),
     .systematic0 (backward_raw.systematic0),
     .systematic1 (backward_raw.systematic1),
-    .parity0     (interleaved ? 5'sd0 : backward_raw.parity),
-    .parity1     (interleaved ? backward_raw.parity : 5'sd0),
+    .parity0     (llr_interleaved ? 5'sd0 : backward_raw.parity),
+    .parity1     (llr_interleaved ? backward_raw.parity : 5'sd0),
     .channel0    (backward_raw.channel0),
     .channel1    (backward_raw.channel1),
-    .interleaved (interleaved),
+    .interleaved (llr_interleaved),
     .hard        (hard),
     .out_valid   (out_valid),
     .out_entry   (out_entry),
