@@ -42,12 +42,12 @@ module ldpc_copy
   logic [3:0] wait_word;
   logic       wait_unit;
   logic       land_valid;
-  logic       land_bank;
+  logic [1:0][0:0] land_bank;
   logic [3:0] land_word;
 
   // transpose buffer, two halves of 8 rows by 8 columns
   logic [4:0]  buffer [2][8][8];
-  logic [47:0] land_data;
+  logic [1:0][47:0] land_data;
   logic [15:0] wait_rows;
   logic [15:0] land_rows;
   logic        land_quarter;
@@ -148,7 +148,9 @@ module ldpc_copy
     wait_bank <= request_bank;
     wait_word <= request_word;
     wait_unit <= request_unit;
-    land_bank <= wait_bank;
+    for (int h = 0; h < 2; h++) begin
+      land_bank[h] <= wait_bank;
+    end
     land_word <= wait_word;
   end
 
@@ -170,7 +172,10 @@ module ldpc_copy
     land_quarter <= rate == 2'd2;
   end
 
-  assign land_data = land_bank ? in1_rdata : in0_rdata;
+  // Each half of the buffer selects the ring bank with its own copy of land_bank, which
+  // would otherwise reach all 640 buffer registers.
+  assign land_data[0] = land_bank[0] ? in1_rdata : in0_rdata;
+  assign land_data[1] = land_bank[1] ? in1_rdata : in0_rdata;
 
   // at rate 4/5 a ring word fills two rows of four columns
   always_ff @(posedge clk) begin
@@ -179,9 +184,9 @@ module ldpc_copy
         if (land_rows[8 * h + r]) begin
           for (int c = 0; c < 8; c++) begin
             if (land_quarter & r[0]) begin
-              buffer[h][r][c] <= land_data[5 * ((c + 4) % 8) +: 5];
+              buffer[h][r][c] <= land_data[h][5 * ((c + 4) % 8) +: 5];
             end else begin
-              buffer[h][r][c] <= land_data[5 * c +: 5];
+              buffer[h][r][c] <= land_data[h][5 * c +: 5];
             end
           end
         end
