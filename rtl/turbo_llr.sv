@@ -36,10 +36,13 @@ module turbo_llr (
     logic signed [4:0] channel1;
   } side_t;
 
+  // The stage registers are packed arrays rather than memories: synthesis maps a memory word
+  // with a data multiplexer on its write enable, which carries the pass enable to every bit.
+  typedef logic signed [9:0] half_t;
+  typedef logic signed [10:0] level_t;
+
   // capture
-  // The valids of the capture and norm stages each enable some 300 registers of the next
-  // stage, so both come in four register copies, each serving a quarter of it.
-  logic              capture_valid [4];
+  logic              capture_valid;
   side_t             capture_side;
   logic [15:0][8:0]  capture_alpha;
   logic [15:0][8:0]  capture_beta;
@@ -48,13 +51,9 @@ module turbo_llr (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int copy = 0; copy < 4; copy++) begin
-        capture_valid[copy] <= 1'b0;
-      end
+      capture_valid <= 1'b0;
     end else if (enable) begin
-      for (int copy = 0; copy < 4; copy++) begin
-        capture_valid[copy] <= in_valid;
-      end
+      capture_valid <= in_valid;
     end
   end
 
@@ -71,14 +70,14 @@ module turbo_llr (
   end
 
   // normalize, half-step terms through each middle state
-  logic                    norm_valid [4];
+  logic                    norm_valid;
   side_t                   norm_side;
   logic signed [8:0]       relative_alpha [16];
   logic signed [8:0]       relative_beta [16];
   logic signed [7:0]       first [2][2];
   logic signed [7:0]       second [2][2];
-  logic signed [9:0]       into [16][2];
-  logic signed [9:0]       out_of [16][2];
+  half_t [15:0][1:0]       into;
+  half_t [15:0][1:0]       out_of;
 
   always_comb begin
     for (int u = 0; u < 2; u++) begin
@@ -99,22 +98,16 @@ module turbo_llr (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int copy = 0; copy < 4; copy++) begin
-        norm_valid[copy] <= 1'b0;
-      end
+      norm_valid <= 1'b0;
     end else if (enable) begin
-      for (int copy = 0; copy < 4; copy++) begin
-        norm_valid[copy] <= capture_valid[copy];
-      end
+      norm_valid <= capture_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (enable && capture_valid[0]) begin
+    if (enable && capture_valid) begin
       norm_side <= capture_side;
-    end
-    for (int m = 0; m < 16; m++) begin
-      if (enable && capture_valid[m / 4]) begin
+      for (int m = 0; m < 16; m++) begin
         for (int u = 0; u < 2; u++) begin
           logic [3:0] source;
           logic [3:0] target;
@@ -130,7 +123,7 @@ module turbo_llr (
   // best through each middle state, first tree level
   logic                     tree1_valid;
   side_t                    tree1_side;
-  logic signed [10:0]       tree1 [4][8];
+  level_t [3:0][7:0]        tree1;
 
   function automatic logic signed [10:0] larger(input logic signed [10:0] a, input logic signed [10:0] b);
     return (a >= b) ? a : b;
@@ -140,30 +133,28 @@ module turbo_llr (
     if (!rst_n) begin
       tree1_valid <= 1'b0;
     end else if (enable) begin
-      tree1_valid <= norm_valid[0];
+      tree1_valid <= norm_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    logic signed [10:0] into_best [16];
-    logic signed [10:0] out_of_best [16];
-    logic signed [10:0] leaf [4][16];
-    for (int m = 0; m < 16; m++) begin
-      into_best[m] = larger(11'(into[m][0]), 11'(into[m][1]));
-      out_of_best[m] = larger(11'(out_of[m][0]), 11'(out_of[m][1]));
-      leaf[0][m] = 11'(into[m][0]) + out_of_best[m];
-      leaf[1][m] = 11'(into[m][1]) + out_of_best[m];
-      leaf[2][m] = into_best[m] + 11'(out_of[m][0]);
-      leaf[3][m] = into_best[m] + 11'(out_of[m][1]);
-    end
-    for (int t = 0; t < 4; t++) begin
-      if (enable && norm_valid[t]) begin
+    if (enable && norm_valid) begin
+      logic signed [10:0] into_best [16];
+      logic signed [10:0] out_of_best [16];
+      logic signed [10:0] leaf [4][16];
+      for (int m = 0; m < 16; m++) begin
+        into_best[m] = larger(11'(into[m][0]), 11'(into[m][1]));
+        out_of_best[m] = larger(11'(out_of[m][0]), 11'(out_of[m][1]));
+        leaf[0][m] = 11'(into[m][0]) + out_of_best[m];
+        leaf[1][m] = 11'(into[m][1]) + out_of_best[m];
+        leaf[2][m] = into_best[m] + 11'(out_of[m][0]);
+        leaf[3][m] = into_best[m] + 11'(out_of[m][1]);
+      end
+      for (int t = 0; t < 4; t++) begin
         for (int k = 0; k < 8; k++) begin
           tree1[t][k] <= larger(leaf[t][2 * k], leaf[t][2 * k + 1]);
         end
       end
-    end
-    if (enable && norm_valid[0]) begin
       tree1_side <= norm_side;
     end
   end
@@ -171,7 +162,7 @@ module turbo_llr (
   // tree levels two and three
   logic                         tree3_valid;
   side_t                        tree3_side;
-  logic signed [10:0]           tree3 [4][2];
+  level_t [3:0][1:0]            tree3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
