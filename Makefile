@@ -40,7 +40,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan global-place place cts route gds eco ci-flow loop-report check-floorplan early \
-  picture bench cases clean signoff eco scan-shift reset-x targets views bad-inputs picture-routed FORCE
+  clock-gates picture bench cases clean signoff eco scan-shift reset-x targets views bad-inputs picture-routed FORCE
 all: place
 
 # content stamps
@@ -165,6 +165,10 @@ check-floorplan: $(STAMPS)/legal.done
 early: $(STAMPS)/legal.done
 	signoff run signoff/fec_decoder.toml --early $(RESULTS)/3_5_place_dp.odb
 
+# at most one clock gate between a clock port and any register or macro clock pin
+clock-gates: $(STAMPS)/synth.done
+	$(PYTHON_EXE) scripts/check_clock_gates.py $(RESULTS)/1_2_yosys.v
+
 loop-report: $(STAMPS)/place.done
 	$(OPENROAD) scripts/loop_report.tcl -log $(REPORTS)/loop_report.log < /dev/null
 
@@ -196,6 +200,7 @@ bad-inputs: $(STAMPS)/eco3.done
 	SCAN_DIR=$(WORK)/scan_shift tb/scan/run_scan.sh --bad $(FINAL)/6_final.v $(REPORTS)/scan_chains.txt
 	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh --bad
 	ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/measure_targets_bad.tcl -log $(FINAL_LOGS)/measure_targets_bad.log < /dev/null
+	$(PYTHON_EXE) scripts/check_clock_gates.py --bad $(RESULTS)/1_2_yosys.v
 
 # hand-off views: layout, abstract, timing models by corner, netlist, parasitics, constraints
 VIEWS := $(WORK)/views
