@@ -115,9 +115,10 @@ Unit                   Function
 ``apb_registers``      Register file in the ``clk_apb`` domain, with counter snapshots.
 ====================== ==================================================================
 
-The SRAMs, clock gates and synchronizers are reached only through their wrappers
-(``sram_256x64``, ``sram_256x48``, ``sram_256x32``, ``clock_gate``, ``synchronizer`` and
-``reset_synchronizer``).
+The SRAMs and synchronizers are reached only through their wrappers (``sram_256x64``,
+``sram_256x48``, ``sram_256x32``, ``synchronizer`` and ``reset_synchronizer``). The RTL
+instantiates no clock gate: synthesis infers every gate from register enables (Scan and clock
+gating).
 
 Memories
 --------
@@ -258,9 +259,13 @@ Chain        Clock        Registers
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The SRAMs are outside the chains, and their
 BIST ports are tied off in the wrappers.
 
-The LDPC lanes and the turbo SISO each have a ``clock_gate``, so only the datapath of the active
-code is clocked. A gate opens when its decoder owns a codeword. The gate's test enable is
-``scan_en``.
+Clock gates are inferred by synthesis for each group of four or more registers that share an
+enable, and synthesis ties the test pin of every gate to ``scan_en``. Only the datapath of the
+active code is clocked: the LDPC lanes load only in the DECODE state, and the SISO and packer of
+the turbo decoder only while a turbo codeword is in its passes. These decode and pass enables
+are part of each register's own enable, so that the gate of a register carries both, and no
+register has more than one clock gate between the ``clk_core`` pin and its clock pin. A
+register without an enable of its own loads whenever the decode or pass enable is high.
 
 Floorplan
 ---------
@@ -440,10 +445,10 @@ South row fit                    A scan-replaced netlist under about 523,700 um2
 RTL freeze
 ----------
 
-The RTL is frozen at commit 545956d, and ``rtl/`` has not changed since. From freeze on, an
-RTL change needs a reason from a report, a review finding or a failing test, and it is made
-as an ECO on the frozen database, with any RTL or test change kept as a patch, so that the
-frozen design still rebuilds.
+The RTL is frozen at commit 545956d. From freeze on, an RTL change needs a reason from a
+report, a review finding or a failing test, and it is made as an ECO on the frozen database,
+with any RTL or test change kept as a patch, so that the frozen design still rebuilds. The
+changes below are the exceptions, made in ``rtl/`` itself.
 
 The outline follows from the frozen netlist by the rule above (flow2, commit ec027dd) and is
 now fixed. ``scripts/check_floorplan.tcl`` fails on any other outline.
@@ -466,35 +471,105 @@ pins at 1.92 um), and the east edge 1,005.82 um of the 1,697.22 um core height. 
 banks leave 546 um of edge above them and 546 um below them, where the 23 symbol pins
 need 44 um.
 
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+Two changes were made to the frozen RTL for timing closure, each for a failure of the routed
+blocks. Neither changes the cycle behaviour: every register of the frozen RTL keeps its value
+in every cycle, and each new register equals the register or signal that it copies.
+
+=============================== ==============================================================
+Change                          Reason
+=============================== ==============================================================
+One level of clock gating       The ``clk_core`` tree of flow6 arrived at 3.60 to 5.02 ns at
+                                the slow corner. The deepest registers sat behind two gates in
+                                series, the SISO's own gate (or the lanes') and then one of
+                                the gates that synthesis inferred inside it, and the tree
+                                balanced every other branch to that depth (``runs/cts_trials.rst``).
+                                The SISO, packer and lanes now run on ``clk`` with the pass
+                                or decode enable in their register enables.
+Replicated control registers    Flow6's worst setup path (-0.496 ns) ran from the pass enable
+                                ``busy`` through five gates of the pass-start logic to the
+                                synchronous clear of the 144-bit forward metric, behind a
+                                fan-out tree with 1.36 ns on one stage, and its third ECO
+                                round ended at -0.388 ns on the recompute tap select
+                                (``runs/flow6.rst``). Control registers that reached over a
+                                hundred registers now come in copies, one for each unit or
+                                group of registers.
+=============================== ==============================================================
+
+The copies are listed below. Each is a separate register with the same input as the one it
+copies, so synthesis keeps it apart (registers carry ``keep`` from synthesis on, and the copies
+are never bits of one vector, which synthesis would fold into one register).
+
+================================== ============================ ==================================
+Copy                               Copies                       Serves
+================================== ============================ ==================================
+``forward_enable``,                ``busy`` of                  the forward, acquisition,
+``acquire_enable``,                ``turbo_schedule``           backward and recompute units,
+``backward_enable``,                                            window buffer, LLR unit and
+``recompute_enable``,                                           packer, one each
+``buffer_enable``, ``llr_enable``,
+``output_enable``
+``pass_start``, ``forward_start``, the pass start, now          the schedule's counters, the
+``output_start``                   registered from the          forward metrics and the packer
+                                   schedule's next state
+``recompute_load``                 ``recompute_first``          the load of the recompute metric
+                                                                and metric row (144 bits each)
+``recompute_tap[0..2]``            the tap select               a third of the tap word each
+``forward_interleaved`` and four   ``pass[0]``, from the next   each branch unit and the LLR unit
+more in ``turbo_siso``             pass
+``llr_alpha_select[0..1]``         the alpha row select         eight states each
+``lane_enable[0..7]``              the DECODE state of          one LDPC lane each
+                                   ``ldpc_decoder``
+``land_bank[0..1]``                the ring bank of a landing   one half of the transpose buffer
+                                   word in ``ldpc_copy``
+================================== ============================ ==================================
+
+The stage registers of ``turbo_llr`` are packed arrays rather than memories, because synthesis
+kept a data multiplexer on the write enable of each mapped memory word, which carried the pass
+enable and the stage valid to some 900 register inputs.
+
+The RTL before and after was compared register by register in every cycle of the turbo and
+LDPC unit benches (one turbo codeword at two iterations, a turbo stream of three codewords
+with ``dec_ready`` low for 5,000 cycles, and LDPC rate 1/2 then rate 4/5), with no difference.
+Synthesis of the changed RTL (commit d9bbdfd) has 254 clock gates (218 before), 13,160
+flip-flops (13,125), 189,376 cells (192,535) and 2,616,480 um2 (2,636,990), and no clock gate
+behind another (``make clock-gates``). The outline stays as frozen.
+
 Project checks
 --------------
 
 ``signoff`` judges the block. The project's own checks cover what it leaves out, and each one
 has a run on a planted fault that it must fail (``make bad-inputs``).
 
-=============================== ============================================ ================
-Check                           What it shows                                Runs in
-=============================== ============================================ ================
-``tb/scan/run_scan.sh``         Every chain of the final netlist runs from   ``make signoff``
-                                its ``scan_in`` to its ``scan_out`` in the
-                                recorded order, and a 256-bit stream comes
-                                out after exactly the chain's length, with
-                                no unknown bit (Verilator and four-state
-                                Icarus, 40 ns clocks, SRAMs as stubs)
-``tb/reset_x/run_reset_x.sh``   No control output (``sym_ready``,            ``make signoff``
-                                ``dec_valid``, ``dec_last``, ``dec_status``,
-                                ``apb_ready``, ``apb_slverr``) is unknown
-                                after reset, with every register starting
-                                unknown, through traffic and a reset of each
-                                domain alone (Icarus on a generic Yosys
-                                netlist, since Icarus does not read three
-                                constructs of the RTL)
-``scripts/loop_report.tcl``     Worst path, logic levels and slack of each   ``make signoff``
-                                recursion loop at both corners
-``scripts/measure_targets.tcl`` Aspect, starting utilization, pin edges, and ``make signoff``
-                                clock insertion and skew over every register
-                                and SRAM clock pin, one corner a session
-``scripts/check_floorplan.tcl`` Flow settings, frozen outline, macros,       CI
-                                halos, channel, pin edges and chains on the
-                                placement
-=============================== ============================================ ================
+================================== ============================================ ================
+Check                              What it shows                                Runs in
+================================== ============================================ ================
+``tb/scan/run_scan.sh``            Every chain of the final netlist runs from   ``make signoff``
+                                   its ``scan_in`` to its ``scan_out`` in the
+                                   recorded order, and a 256-bit stream comes
+                                   out after exactly the chain's length, with
+                                   no unknown bit (Verilator and four-state
+                                   Icarus, 40 ns clocks, SRAMs as stubs)
+``tb/reset_x/run_reset_x.sh``      No control output (``sym_ready``,            ``make signoff``
+                                   ``dec_valid``, ``dec_last``, ``dec_status``,
+                                   ``apb_ready``, ``apb_slverr``) is unknown
+                                   after reset, with every register starting
+                                   unknown, through traffic and a reset of each
+                                   domain alone (Icarus on a generic Yosys
+                                   netlist, since Icarus does not read three
+                                   constructs of the RTL)
+``scripts/loop_report.tcl``        Worst path, logic levels and slack of each   ``make signoff``
+                                   recursion loop at both corners
+``scripts/measure_targets.tcl``    Aspect, starting utilization, pin edges, and ``make signoff``
+                                   clock insertion and skew over every register
+                                   and SRAM clock pin, one corner a session
+``scripts/check_floorplan.tcl``    Flow settings, frozen outline, macros,       CI
+                                   halos, channel, pin edges and chains on the
+                                   placement
+``scripts/check_clock_gates.py``   Every register and SRAM clock pin has at     CI
+                                   most one clock gate between a clock port and
+                                   it, and no gate is clocked by another, on
+                                   the synthesized netlist
+================================== ============================================ ================

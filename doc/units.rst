@@ -106,8 +106,12 @@ post1_*                                          o..i  ``u_post1``, as post0
 chk0_*, chk1_* (64 bits), chk2_* (32 bits)       o..i  ``u_check0``, ``u_check1``, ``u_check2``
 ================================================ ===== ==========================================
 
-Both decoders also take ``clk``, ``rst_n`` (the synchronized core reset, active low) and
-``scan_en``, which forces their clock gates open.
+Both decoders also take ``clk`` and ``rst_n`` (the synchronized core reset, active low). Every
+register of both decoders runs on ``clk``. The LDPC lanes load only in the DECODE state, and
+the turbo SISO and packer only while a codeword is in its passes, through their register
+enables, from which synthesis infers the clock gates. Inside ``turbo_decoder`` the schedule
+hands the SISO one register copy of each wide control signal for each group of registers, as
+listed in the specification (Changes after freeze).
 
 Hard-decision stream
 --------------------
