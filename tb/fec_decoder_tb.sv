@@ -1416,6 +1416,39 @@ module fec_decoder_tb;
     check_counters();
   endtask
 
+  // cycles from the last beat of one codeword, sent alone, to the end of its decoded stream
+  task automatic lone_codeword(input string name, input logic [31:0] config_value, output longint cycles);
+    longint last_beat_cycle;
+
+    wait_drained();
+    run_case_as(name, 0, 1, config_value);
+    wait_started();
+    while (source_active)
+      @(core_sample);
+    last_beat_cycle = core_cycle;
+    wait_drained();
+    cycles = core_cycle - last_beat_cycle;
+  endtask
+
+  // A codeword that stops early at its ninth iteration ends no later than the same codeword at
+  // a limit of nine iterations, because the edges of the tenth iteration that are already in
+  // the pipeline are dropped when it stops.
+  task automatic test_early_stop();
+    longint early_cycles;
+    longint limit_cycles;
+
+    phase = "ldpc12_noisy codeword 0, early stop at iteration 9";
+    lone_codeword("ldpc12_noisy", case_config("ldpc12_noisy"), early_cycles);
+    phase = "ldpc12_noisy codeword 0, limit of 9 iterations without early stop";
+    lone_codeword("ldpc12_noisy", 32'h0000_0890, limit_cycles);
+    $display("ldpc12_noisy codeword 0 ended %0d cycles after its last beat with early stop, %0d at a limit of 9",
+             early_cycles, limit_cycles);
+    if (early_cycles > limit_cycles)
+      report_error($sformatf("early stop at iteration 9 took %0d cycles more than a limit of 9",
+                             early_cycles - limit_cycles));
+    check_counters();
+  endtask
+
   // turbo_iter 0 against the model at one iteration
   task automatic test_turbo_iter0();
     phase = "turbo_iter 0";
@@ -1488,6 +1521,7 @@ module fec_decoder_tb;
       "turbo_iter0": test_turbo_iter0();
       "config_edge": test_config_edge();
       "clear_edge":  test_clear_edge();
+      "early_stop":  test_early_stop();
       default:       stop_run($sformatf("unknown test %s", name));
     endcase
   endtask
