@@ -532,10 +532,12 @@ enable and the stage valid to some 900 register inputs.
 
 The RTL before and after was compared register by register in every cycle of the turbo and
 LDPC unit benches (one turbo codeword at two iterations, a turbo stream of three codewords
-with ``dec_ready`` low for 5,000 cycles, and LDPC rate 1/2 then rate 4/5), with no difference.
-Synthesis of the changed RTL (commit d9bbdfd) has 254 clock gates (218 before), 13,160
-flip-flops (13,125), 189,376 cells (192,535) and 2,616,480 um2 (2,636,990), and no clock gate
-behind another (``make clock-gates``). The outline stays as frozen.
+with ``dec_ready`` low for 5,000 cycles, and LDPC rate 1/2 then rate 4/5), with no difference,
+and the testbench runs of the frozen RTL print the same lines on the changed RTL. Synthesis of the
+changed RTL (commit d9bbdfd) has 254 clock gates (218 before), 13,160 flip-flops (13,125),
+189,376 cells (192,535) and 2,616,480 um2 (2,636,990), and no clock gate behind another
+(``make clock-gates``). After scan replacement its cells take 1,535,262 um2 (1,540,533 at
+freeze), a starting utilization of 55.8% in the frozen outline, which stays as it is.
 
 Project checks
 --------------
