@@ -4,7 +4,6 @@
     "rtl/turbo_trellis.sv",
     "rtl/apb_registers.sv",
     "rtl/check_codec.sv",
-    "rtl/clock_gate.sv",
     "rtl/config_receiver.sv",
     "rtl/decoder_control.sv",
     "rtl/fec_decoder.sv",
@@ -69,7 +68,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=ldpc12",
+      "+test=ldpc12,early_stop",
       "+test=ldpc_rates",
       "+test=turbo,turbo_iter0",
       "+test=mixed",

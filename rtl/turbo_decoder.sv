@@ -1,7 +1,6 @@
 module turbo_decoder (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
 
   // dispatch
   input  logic         start,
@@ -60,8 +59,13 @@ module turbo_decoder (
   output logic [7:0]   hd_status
 );
 
-  logic         siso_clk;
-  logic         siso_enable;
+  logic         forward_enable;
+  logic         acquire_enable;
+  logic         backward_enable;
+  logic         recompute_enable;
+  logic         buffer_enable;
+  logic         llr_enable;
+  logic         output_enable;
 
   logic         chk_ce;
   logic         chk_we;
@@ -79,6 +83,7 @@ module turbo_decoder (
   logic [9:0]   inverse_odd;
 
   logic         interleaved;
+  logic         interleaved_next;
   logic         hard;
   logic         step_valid;
   logic [28:0]  step_data;
@@ -104,8 +109,9 @@ module turbo_decoder (
   logic [1:0]   backward_alpha_select;
   logic         short_window;
   logic         recompute_first;
+  logic         recompute_load;
   logic         recompute_second;
-  logic [11:0]  recompute_tap;
+  logic [2:0][11:0] recompute_tap;
   logic [143:0] alpha_load;
 
   logic         out_valid;
@@ -115,7 +121,7 @@ module turbo_decoder (
   logic [7:0]   out_bank0;
   logic [7:0]   out_bank1;
 
-  logic         pass_start;
+  logic         output_start;
   logic         write_request;
   logic [7:0]   write_address;
   logic [63:0]  write_bank0;
@@ -125,14 +131,7 @@ module turbo_decoder (
   logic         pack_reading;
   logic         pack_last;
   logic         pack_done;
-
-  // the datapath runs only while a codeword is in its passes
-  clock_gate u_siso_gate (
-    .clk         (clk),
-    .enable      (siso_enable),
-    .test_enable (scan_en),
-    .gclk        (siso_clk)
-  );
+  logic         pack_done_next;
 
   turbo_schedule u_schedule (
     .clk                   (clk),
@@ -143,7 +142,13 @@ module turbo_decoder (
     .start_lenerr          (start_lenerr),
     .can_start             (can_start),
     .owns_memory           (owns_memory),
-    .siso_enable           (siso_enable),
+    .forward_enable        (forward_enable),
+    .acquire_enable        (acquire_enable),
+    .backward_enable       (backward_enable),
+    .recompute_enable      (recompute_enable),
+    .buffer_enable         (buffer_enable),
+    .llr_enable            (llr_enable),
+    .output_enable         (output_enable),
     .in0_ce                (in0_ce),
     .in0_addr              (in0_addr),
     .in0_rdata             (in0_rdata),
@@ -180,6 +185,7 @@ module turbo_decoder (
     .inverse_even          (inverse_even),
     .inverse_odd           (inverse_odd),
     .interleaved           (interleaved),
+    .interleaved_next      (interleaved_next),
     .hard                  (hard),
     .step_valid            (step_valid),
     .step_data             (step_data),
@@ -205,10 +211,11 @@ module turbo_decoder (
     .backward_alpha_select (backward_alpha_select),
     .short_window          (short_window),
     .recompute_first       (recompute_first),
+    .recompute_load        (recompute_load),
     .recompute_second      (recompute_second),
     .recompute_tap         (recompute_tap),
     .alpha_load            (alpha_load),
-    .pass_start            (pass_start),
+    .output_start          (output_start),
     .write_request         (write_request),
     .write_address         (write_address),
     .write_bank0           (write_bank0),
@@ -217,7 +224,8 @@ module turbo_decoder (
     .pack_entry            (pack_entry),
     .pack_reading          (pack_reading),
     .pack_last             (pack_last),
-    .pack_done             (pack_done)
+    .pack_done             (pack_done),
+    .pack_done_next        (pack_done_next)
   );
 
   turbo_interleaver u_interleaver (
@@ -234,9 +242,15 @@ module turbo_decoder (
   );
 
   turbo_siso u_siso (
-    .clk                   (siso_clk),
+    .clk                   (clk),
     .rst_n                 (rst_n),
-    .interleaved           (interleaved),
+    .forward_enable        (forward_enable),
+    .acquire_enable        (acquire_enable),
+    .backward_enable       (backward_enable),
+    .recompute_enable      (recompute_enable),
+    .buffer_enable         (buffer_enable),
+    .llr_enable            (llr_enable),
+    .interleaved_next      (interleaved_next),
     .hard                  (hard),
     .step_valid            (step_valid),
     .step_data             (step_data),
@@ -262,6 +276,7 @@ module turbo_decoder (
     .backward_alpha_select (backward_alpha_select),
     .short_window          (short_window),
     .recompute_first       (recompute_first),
+    .recompute_load        (recompute_load),
     .recompute_second      (recompute_second),
     .recompute_tap         (recompute_tap),
     .alpha_load            (alpha_load),
@@ -274,9 +289,10 @@ module turbo_decoder (
   );
 
   turbo_output u_output (
-    .clk           (siso_clk),
+    .clk           (clk),
     .rst_n         (rst_n),
-    .pass_start    (pass_start),
+    .enable        (output_enable),
+    .pass_start    (output_start),
     .interleaved   (interleaved),
     .hard          (hard),
     .in_valid      (out_valid),
@@ -293,7 +309,8 @@ module turbo_decoder (
     .entry         (pack_entry),
     .reading       (pack_reading),
     .last_write    (pack_last),
-    .done          (pack_done)
+    .done          (pack_done),
+    .done_next     (pack_done_next)
   );
 
   // one check row spans the three check memories

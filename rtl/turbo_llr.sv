@@ -1,6 +1,7 @@
 module turbo_llr (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    enable,
   input  logic                    in_valid,
   input  logic [4:0]              in_entry,
   input  logic                    in_half,
@@ -35,6 +36,11 @@ module turbo_llr (
     logic signed [4:0] channel1;
   } side_t;
 
+  // The stage registers are packed arrays rather than memories: synthesis maps a memory word
+  // with a data multiplexer on its write enable, which carries the pass enable to every bit.
+  typedef logic signed [9:0] half_t;
+  typedef logic signed [10:0] level_t;
+
   // capture
   logic              capture_valid;
   side_t             capture_side;
@@ -46,13 +52,13 @@ module turbo_llr (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
-    end else begin
+    end else if (enable) begin
       capture_valid <= in_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
+    if (enable && in_valid) begin
       capture_alpha <= alpha;
       capture_beta <= beta;
       capture_parity0 <= parity0;
@@ -70,8 +76,8 @@ module turbo_llr (
   logic signed [8:0]       relative_beta [16];
   logic signed [7:0]       first [2][2];
   logic signed [7:0]       second [2][2];
-  logic signed [9:0]       into [16][2];
-  logic signed [9:0]       out_of [16][2];
+  half_t [15:0][1:0]       into;
+  half_t [15:0][1:0]       out_of;
 
   always_comb begin
     for (int u = 0; u < 2; u++) begin
@@ -93,13 +99,13 @@ module turbo_llr (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       norm_valid <= 1'b0;
-    end else begin
+    end else if (enable) begin
       norm_valid <= capture_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (capture_valid) begin
+    if (enable && capture_valid) begin
       norm_side <= capture_side;
       for (int m = 0; m < 16; m++) begin
         for (int u = 0; u < 2; u++) begin
@@ -117,7 +123,7 @@ module turbo_llr (
   // best through each middle state, first tree level
   logic                     tree1_valid;
   side_t                    tree1_side;
-  logic signed [10:0]       tree1 [4][8];
+  level_t [3:0][7:0]        tree1;
 
   function automatic logic signed [10:0] larger(input logic signed [10:0] a, input logic signed [10:0] b);
     return (a >= b) ? a : b;
@@ -126,13 +132,13 @@ module turbo_llr (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tree1_valid <= 1'b0;
-    end else begin
+    end else if (enable) begin
       tree1_valid <= norm_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (norm_valid) begin
+    if (enable && norm_valid) begin
       logic signed [10:0] into_best [16];
       logic signed [10:0] out_of_best [16];
       logic signed [10:0] leaf [4][16];
@@ -156,18 +162,18 @@ module turbo_llr (
   // tree levels two and three
   logic                         tree3_valid;
   side_t                        tree3_side;
-  logic signed [10:0]           tree3 [4][2];
+  level_t [3:0][1:0]            tree3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tree3_valid <= 1'b0;
-    end else begin
+    end else if (enable) begin
       tree3_valid <= tree1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tree1_valid) begin
+    if (enable && tree1_valid) begin
       for (int t = 0; t < 4; t++) begin
         for (int k = 0; k < 2; k++) begin
           tree3[t][k] <= larger(larger(tree1[t][4 * k], tree1[t][4 * k + 1]),
@@ -189,13 +195,13 @@ module turbo_llr (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lambda_valid <= 1'b0;
-    end else begin
+    end else if (enable) begin
       lambda_valid <= tree3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tree3_valid) begin
+    if (enable && tree3_valid) begin
       logic signed [10:0] best [4];
       for (int t = 0; t < 4; t++) begin
         best[t] = larger(tree3[t][0], tree3[t][1]);

@@ -1,6 +1,7 @@
 module turbo_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        enable,
   input  logic        pass_start,
   input  logic        interleaved,
   input  logic        hard,
@@ -23,7 +24,8 @@ module turbo_output (
   output logic [4:0]  entry,
   output logic        reading,
   output logic        last_write,
-  output logic        done
+  output logic        done,
+  output logic        done_next
 );
 
   localparam logic [7:0] X_BASE = 8'd0;
@@ -40,7 +42,7 @@ module turbo_output (
   assign in_place = in_half ? (in_short ? 5'd9 : 5'd17) - in_entry : in_entry;
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
+    if (enable && in_valid) begin
       buffer[in_place] <= {in_bank1, in_bank0};
     end
   end
@@ -65,48 +67,67 @@ module turbo_output (
   assign last_entry = packed_count == 10'(OUTPUTS - 1);
   assign word_full = hard ? (slot == 6'd63) : (slot[2:0] == 3'd7);
 
+  // the schedule registers its pass start a cycle ahead, so it also needs done_next
+  always_comb begin
+    done_next = done;
+    if (enable) begin
+      if (pass_start) begin
+        done_next = 1'b0;
+      end else if (take && entry == length - 5'd1) begin
+        done_next = last_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= done_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       complete <= '0;
       window <= '0;
       entry <= '0;
       reading <= 1'b0;
-      done <= 1'b0;
       packed_count <= '0;
       slot <= '0;
       word_count <= '0;
-    end else if (pass_start) begin
-      complete <= '0;
-      window <= '0;
-      entry <= '0;
-      reading <= 1'b0;
-      done <= 1'b0;
-      packed_count <= '0;
-      slot <= '0;
-      word_count <= '0;
-    end else begin
-      if (in_valid && in_entry == 5'd0) begin
-        complete[in_half] <= 1'b1;
-      end
-      if (take) begin
-        if (!reading) begin
-          complete[half] <= 1'b0;
+    end else if (enable) begin
+      if (pass_start) begin
+        complete <= '0;
+        window <= '0;
+        entry <= '0;
+        reading <= 1'b0;
+        packed_count <= '0;
+        slot <= '0;
+        word_count <= '0;
+      end else begin
+        if (in_valid && in_entry == 5'd0) begin
+          complete[in_half] <= 1'b1;
         end
-        packed_count <= packed_count + 10'd1;
-        if (word_full || last_entry) begin
-          slot <= '0;
-          word_count <= word_count + 7'd1;
-        end else begin
-          slot <= slot + 6'd1;
-        end
-        if (entry == length - 5'd1) begin
-          entry <= '0;
-          window <= window + 6'd1;
-          reading <= 1'b0;
-          done <= last_entry;
-        end else begin
-          entry <= entry + 5'd1;
-          reading <= 1'b1;
+        if (take) begin
+          if (!reading) begin
+            complete[half] <= 1'b0;
+          end
+          packed_count <= packed_count + 10'd1;
+          if (word_full || last_entry) begin
+            slot <= '0;
+            word_count <= word_count + 7'd1;
+          end else begin
+            slot <= slot + 6'd1;
+          end
+          if (entry == length - 5'd1) begin
+            entry <= '0;
+            window <= window + 6'd1;
+            reading <= 1'b0;
+          end else begin
+            entry <= entry + 5'd1;
+            reading <= 1'b1;
+          end
         end
       end
     end
@@ -136,7 +157,7 @@ module turbo_output (
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (enable && take) begin
       word0 <= merged0;
       word1 <= merged1;
     end

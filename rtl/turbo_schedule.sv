@@ -9,7 +9,15 @@ module turbo_schedule (
   input  logic         start_lenerr,
   output logic         can_start,
   output logic         owns_memory,
-  output logic         siso_enable,
+
+  // pass enable, one copy of busy for each group of SISO registers
+  output logic         forward_enable,
+  output logic         acquire_enable,
+  output logic         backward_enable,
+  output logic         recompute_enable,
+  output logic         buffer_enable,
+  output logic         llr_enable,
+  output logic         output_enable,
 
   // input ring
   output logic         in0_ce,
@@ -58,6 +66,7 @@ module turbo_schedule (
 
   // SISO
   output logic         interleaved,
+  output logic         interleaved_next,
   output logic         hard,
   output logic         step_valid,
   output logic [28:0]  step_data,
@@ -83,12 +92,13 @@ module turbo_schedule (
   output logic [1:0]   backward_alpha_select,
   output logic         short_window,
   output logic         recompute_first,
+  output logic         recompute_load,
   output logic         recompute_second,
-  output logic [11:0]  recompute_tap,
+  output logic [2:0][11:0] recompute_tap,
   output logic [143:0] alpha_load,
 
   // packer
-  output logic         pass_start,
+  output logic         output_start,
   input  logic         write_request,
   input  logic [7:0]   write_address,
   input  logic [63:0]  write_bank0,
@@ -97,7 +107,8 @@ module turbo_schedule (
   input  logic [4:0]   pack_entry,
   input  logic         pack_reading,
   input  logic         pack_last,
-  input  logic         pack_done
+  input  logic         pack_done,
+  input  logic         pack_done_next
 );
 
   localparam int STEPS = 894;
@@ -118,65 +129,111 @@ module turbo_schedule (
 
   // codeword and pass state
   logic       busy;
+  logic       busy_next;
   logic       begin_codeword;
   logic [3:0] pass;
+  logic [3:0] pass_next;
   logic [3:0] last_pass;
+  logic [3:0] last_pass_next;
   logic [8:0] first_word;
   logic [3:0] iterations;
   logic       length_error;
   logic       first_pass;
   logic       waiting;
+  logic       waiting_next;
   logic       finishing;
+  logic       finishing_next;
   logic       pass_end;
+  logic       pass_start;
+  logic       pass_start_next;
   logic       deinterleave_reading;
+  logic       deinterleave_next;
 
   assign first_pass = pass == 4'd0;
   assign interleaved = pass[0];
+  assign interleaved_next = pass_next[0];
   assign hard = pass == last_pass;
   assign finishing = busy && !waiting && !begin_codeword && pack_done;
+  assign pass_end = finishing && pass == last_pass;
   assign can_start = !busy;
   assign owns_memory = busy || deinterleave_reading;
-  assign siso_enable = busy;
 
   // A pass starts in the cycle after the last word is packed. The first
   // interleaved pass also waits until the previous codeword's decisions are read.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      busy <= 1'b0;
-      begin_codeword <= 1'b0;
-      pass <= '0;
-      last_pass <= '0;
-      first_word <= '0;
-      iterations <= '0;
-      length_error <= 1'b0;
-      waiting <= 1'b0;
-    end else begin
-      begin_codeword <= start;
-      if (start) begin
-        busy <= 1'b1;
-        pass <= '0;
-        last_pass <= 4'(5'(start_iter) * 5'd2 - 5'd1);
-        first_word <= start_word;
-        iterations <= start_iter;
-        length_error <= start_lenerr;
-        waiting <= 1'b0;
-      end else if (finishing) begin
-        if (pass == last_pass) begin
-          busy <= 1'b0;
-        end else begin
-          pass <= pass + 4'd1;
-          waiting <= (pass == 4'd0) && deinterleave_reading;
-        end
-      end else if (waiting && !deinterleave_reading) begin
-        waiting <= 1'b0;
+  assign busy_next = start || (busy && !pass_end);
+
+  always_comb begin
+    pass_next = pass;
+    last_pass_next = last_pass;
+    waiting_next = waiting && deinterleave_reading;
+    if (start) begin
+      pass_next = '0;
+      last_pass_next = 4'(5'(start_iter) * 5'd2 - 5'd1);
+      waiting_next = 1'b0;
+    end else if (finishing) begin
+      waiting_next = waiting;
+      if (pass != last_pass) begin
+        pass_next = pass + 4'd1;
+        waiting_next = (pass == 4'd0) && deinterleave_reading;
       end
     end
   end
 
-  assign pass_end = finishing && pass == last_pass;
-  assign pass_start = begin_codeword || (finishing && pass != last_pass && !(pass == 4'd0 && deinterleave_reading))
-                    || (waiting && !deinterleave_reading);
-  assign forward_start = pass_start;
+  // The pass start is registered from the next state, because it clears the 144 forward
+  // metrics, the packer and the schedule's counters: each of these takes its own copy
+  // (forward_start, output_start, pass_start).
+  assign finishing_next = busy_next && !waiting_next && !start && pack_done_next;
+  assign pass_start_next = start
+                        || (finishing_next && pass_next != last_pass_next && !(pass_next == 4'd0 && deinterleave_next))
+                        || (waiting_next && !deinterleave_next);
+
+  // Each group of SISO registers (the four ACS units, the window buffer, the LLR unit and
+  // the packer) takes its own copy of busy as its enable, so that no enable net reaches more
+  // than one group. The copies are separate registers because synthesis folds the bits of a
+  // vector register that share one input.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      forward_enable <= 1'b0;
+      acquire_enable <= 1'b0;
+      backward_enable <= 1'b0;
+      recompute_enable <= 1'b0;
+      buffer_enable <= 1'b0;
+      llr_enable <= 1'b0;
+      output_enable <= 1'b0;
+      begin_codeword <= 1'b0;
+      pass <= '0;
+      last_pass <= '0;
+      waiting <= 1'b0;
+      pass_start <= 1'b0;
+      forward_start <= 1'b0;
+      output_start <= 1'b0;
+      first_word <= '0;
+      iterations <= '0;
+      length_error <= 1'b0;
+    end else begin
+      busy <= busy_next;
+      forward_enable <= busy_next;
+      acquire_enable <= busy_next;
+      backward_enable <= busy_next;
+      recompute_enable <= busy_next;
+      buffer_enable <= busy_next;
+      llr_enable <= busy_next;
+      output_enable <= busy_next;
+      begin_codeword <= start;
+      pass <= pass_next;
+      last_pass <= last_pass_next;
+      waiting <= waiting_next;
+      pass_start <= pass_start_next;
+      forward_start <= pass_start_next;
+      output_start <= pass_start_next;
+      if (start) begin
+        first_word <= start_word;
+        iterations <= start_iter;
+        length_error <= start_lenerr;
+      end
+    end
+  end
 
   // Both generators restart while the last word of a pass is packed, unless
   // the deinterleave still walks the natural order.
@@ -576,7 +633,8 @@ module turbo_schedule (
   end
 
   // taps decided a cycle ahead: the first tap selects across the whole recompute unit, so it
-  // leaves a register of its own instead of sharing alpha_phase with the check requests
+  // leaves a register of its own instead of sharing alpha_phase with the check requests, and
+  // recompute_load is its copy for the 144-bit load of the recompute metric
   logic       tap_ahead;
   logic       tap_second;
   logic       recompute_top;
@@ -585,25 +643,30 @@ module turbo_schedule (
   assign tap_ahead = alpha_active && alpha_phase == 2'd1 && !pass_start;
 
   // The tap select is one-hot over slot and position (13, 15 and 16 of each slot). The
-  // first tap of a group reads one place lower because the slot has not turned yet.
+  // first tap of a group reads one place lower because the slot has not turned yet. Each
+  // third of the tap word has its own copy of the select.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recompute_first <= 1'b0;
+      recompute_load <= 1'b0;
       recompute_top <= 1'b0;
       recompute_slot <= '0;
       recompute_tap <= '0;
       tap_second <= 1'b0;
     end else begin
       recompute_first <= tap_ahead;
+      recompute_load <= tap_ahead;
       if (tap_ahead) begin
         recompute_top <= alpha_group == 3'd0;
         recompute_slot <= alpha_window[1:0];
       end
-      for (int slot = 0; slot < 4; slot++) begin
-        recompute_tap[3 * slot] <= tap_ahead && alpha_window[1:0] == 2'(slot) && alpha_group != 3'd0;
-        recompute_tap[3 * slot + 1] <= (tap_ahead && alpha_window[1:0] == 2'(slot) && alpha_group == 3'd0)
-                                       || (recompute_first && recompute_slot == 2'(slot) && !recompute_top);
-        recompute_tap[3 * slot + 2] <= recompute_first && recompute_slot == 2'(slot) && recompute_top;
+      for (int copy = 0; copy < 3; copy++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          recompute_tap[copy][3 * slot] <= tap_ahead && alpha_window[1:0] == 2'(slot) && alpha_group != 3'd0;
+          recompute_tap[copy][3 * slot + 1] <= (tap_ahead && alpha_window[1:0] == 2'(slot) && alpha_group == 3'd0)
+                                               || (recompute_first && recompute_slot == 2'(slot) && !recompute_top);
+          recompute_tap[copy][3 * slot + 2] <= recompute_first && recompute_slot == 2'(slot) && recompute_top;
+        end
       end
       tap_second <= recompute_first;
     end
@@ -878,19 +941,21 @@ module turbo_schedule (
                            && (3'(hd_count) + 3'(hd_inflight) < 3'd5);
   assign inverse_advance = deinterleave_issue || (fetch_issue && !interleaved && fetch_needs_post);
 
+  assign deinterleave_next = pass_end
+                          || (deinterleave_reading && !(deinterleave_issue && deinterleave_count == 10'(OUTPUTS - 1)));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       deinterleave_reading <= 1'b0;
       deinterleave_count <= '0;
       deinterleave_status <= '0;
-    end else if (pass_end) begin
-      deinterleave_reading <= 1'b1;
-      deinterleave_count <= '0;
-      deinterleave_status <= {length_error, 1'b0, iterations, 2'd3};
-    end else if (deinterleave_issue) begin
-      deinterleave_count <= deinterleave_count + 10'd1;
-      if (deinterleave_count == 10'(OUTPUTS - 1)) begin
-        deinterleave_reading <= 1'b0;
+    end else begin
+      deinterleave_reading <= deinterleave_next;
+      if (pass_end) begin
+        deinterleave_count <= '0;
+        deinterleave_status <= {length_error, 1'b0, iterations, 2'd3};
+      end else if (deinterleave_issue) begin
+        deinterleave_count <= deinterleave_count + 10'd1;
       end
     end
   end

@@ -1,7 +1,16 @@
 module turbo_siso (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              interleaved,
+
+  // pass enable, one copy for each group of registers
+  input  logic              forward_enable,
+  input  logic              acquire_enable,
+  input  logic              backward_enable,
+  input  logic              recompute_enable,
+  input  logic              buffer_enable,
+  input  logic              llr_enable,
+
+  input  logic              interleaved_next,
   input  logic              hard,
 
   // steps from the fetch pipeline, into the forward recursion and the buffer
@@ -35,8 +44,9 @@ module turbo_siso (
 
   // forward metric recompute
   input  logic              recompute_first,
+  input  logic              recompute_load,
   input  logic              recompute_second,
-  input  logic [11:0]       recompute_tap,
+  input  logic [2:0][11:0]  recompute_tap,
   input  logic [143:0]      alpha_load,
 
   // extrinsic output
@@ -89,6 +99,7 @@ module turbo_siso (
     .WIDTH (29)
   ) u_buffer (
     .clk            (clk),
+    .enable         (buffer_enable),
     .write          (step_valid),
     .write_slot     (step_slot),
     .write_position (step_position),
@@ -115,41 +126,65 @@ module turbo_siso (
   logic [15:0][8:0] backward_branch_next;
   logic [15:0][8:0] recompute_branch_next;
 
-  assign forward_in = unpack(stored_t'(step_data), interleaved);
-  assign acquire_in = unpack(stored_t'(acquire_tail), interleaved);
-  assign backward_in = unpack(stored_t'(backward_tail), interleaved);
+  // The pass parity selects the inputs of every branch unit and of the LLR unit, so each of
+  // them takes its own register copy, loaded from the schedule's next pass.
+  logic forward_interleaved;
+  logic acquire_interleaved;
+  logic backward_interleaved;
+  logic recompute_interleaved;
+  logic llr_interleaved;
 
-  assign recompute_in = unpack(stored_t'(tap), interleaved);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_interleaved <= 1'b0;
+      acquire_interleaved <= 1'b0;
+      backward_interleaved <= 1'b0;
+      recompute_interleaved <= 1'b0;
+      llr_interleaved <= 1'b0;
+    end else begin
+      forward_interleaved <= interleaved_next;
+      acquire_interleaved <= interleaved_next;
+      backward_interleaved <= interleaved_next;
+      recompute_interleaved <= interleaved_next;
+      llr_interleaved <= interleaved_next;
+    end
+  end
+
+  assign forward_in = unpack(stored_t'(step_data), forward_interleaved);
+  assign acquire_in = unpack(stored_t'(acquire_tail), acquire_interleaved);
+  assign backward_in = unpack(stored_t'(backward_tail), backward_interleaved);
+
+  assign recompute_in = unpack(stored_t'(tap), recompute_interleaved);
 
   turbo_branch u_forward_branch (
     .systematic0 (forward_in.systematic0),
     .systematic1 (forward_in.systematic1),
-    .parity0     (interleaved ? 5'sd0 : forward_in.parity),
-    .parity1     (interleaved ? forward_in.parity : 5'sd0),
+    .parity0     (forward_interleaved ? 5'sd0 : forward_in.parity),
+    .parity1     (forward_interleaved ? forward_in.parity : 5'sd0),
     .branch      (forward_branch_next)
   );
 
   turbo_branch u_acquire_branch (
     .systematic0 (acquire_in.systematic0),
     .systematic1 (acquire_in.systematic1),
-    .parity0     (interleaved ? 5'sd0 : acquire_in.parity),
-    .parity1     (interleaved ? acquire_in.parity : 5'sd0),
+    .parity0     (acquire_interleaved ? 5'sd0 : acquire_in.parity),
+    .parity1     (acquire_interleaved ? acquire_in.parity : 5'sd0),
     .branch      (acquire_branch_next)
   );
 
   turbo_branch u_backward_branch (
     .systematic0 (backward_in.systematic0),
     .systematic1 (backward_in.systematic1),
-    .parity0     (interleaved ? 5'sd0 : backward_in.parity),
-    .parity1     (interleaved ? backward_in.parity : 5'sd0),
+    .parity0     (backward_interleaved ? 5'sd0 : backward_in.parity),
+    .parity1     (backward_interleaved ? backward_in.parity : 5'sd0),
     .branch      (backward_branch_next)
   );
 
   turbo_branch u_recompute_branch (
     .systematic0 (recompute_in.systematic0),
     .systematic1 (recompute_in.systematic1),
-    .parity0     (interleaved ? 5'sd0 : recompute_in.parity),
-    .parity1     (interleaved ? recompute_in.parity : 5'sd0),
+    .parity0     (recompute_interleaved ? 5'sd0 : recompute_in.parity),
+    .parity1     (recompute_interleaved ? recompute_in.parity : 5'sd0),
     .branch      (recompute_branch_next)
   );
 
@@ -163,7 +198,7 @@ module turbo_siso (
   logic [4:0] llr_entry;
   logic llr_half;
   logic llr_short;
-  logic [1:0] llr_alpha_select;
+  logic [1:0][1:0] llr_alpha_select;
   logic recompute_stage1;
   logic recompute_stage2;
 
@@ -179,15 +214,23 @@ module turbo_siso (
       recompute_stage2 <= 1'b0;
       alpha_store_valid <= 1'b0;
     end else begin
-      forward_step <= step_valid;
-      forward_keep <= step_valid & step_keep;
-      acquire_step <= acquire_read;
-      acquire_done <= acquire_read & acquire_last;
-      backward_acs <= backward_read & backward_step;
-      llr_valid <= backward_read & backward_output;
-      recompute_stage1 <= recompute_first;
-      recompute_stage2 <= recompute_second;
-      alpha_store_valid <= forward_step & forward_keep;
+      if (forward_enable) begin
+        forward_step <= step_valid;
+        forward_keep <= step_valid & step_keep;
+        alpha_store_valid <= forward_step & forward_keep;
+      end
+      if (acquire_enable) begin
+        acquire_step <= acquire_read;
+        acquire_done <= acquire_read & acquire_last;
+      end
+      if (backward_enable) begin
+        backward_acs <= backward_read & backward_step;
+        llr_valid <= backward_read & backward_output;
+      end
+      if (recompute_enable) begin
+        recompute_stage1 <= recompute_first;
+        recompute_stage2 <= recompute_second;
+      end
     end
   end
 
@@ -199,21 +242,23 @@ module turbo_siso (
   step_t            backward_raw;
 
   always_ff @(posedge clk) begin
-    if (step_valid) begin
+    if (forward_enable && step_valid) begin
       forward_branch <= forward_branch_next;
     end
-    if (acquire_read) begin
+    if (acquire_enable && acquire_read) begin
       acquire_branch <= acquire_branch_next;
     end
-    if (backward_read) begin
+    if (backward_enable && backward_read) begin
       backward_branch <= backward_branch_next;
       backward_raw <= backward_in;
       llr_entry <= backward_entry;
       llr_half <= backward_half;
       llr_short <= backward_terminated;
-      llr_alpha_select <= backward_alpha_select;
+      for (int copy = 0; copy < 2; copy++) begin
+        llr_alpha_select[copy] <= backward_alpha_select;
+      end
     end
-    if (recompute_first || recompute_second) begin
+    if (recompute_enable && (recompute_first || recompute_second)) begin
       recompute_branch <= recompute_branch_next;
     end
   end
@@ -252,34 +297,40 @@ module turbo_siso (
   );
 
   always_ff @(posedge clk) begin
-    if (forward_start) begin
-      forward_metric <= TERMINATED;
-    end else if (forward_step) begin
-      forward_metric <= forward_next;
-    end
-    if (forward_step && forward_keep) begin
-      alpha_store <= forward_metric;
+    if (forward_enable) begin
+      if (forward_start) begin
+        forward_metric <= TERMINATED;
+      end else if (forward_step) begin
+        forward_metric <= forward_next;
+      end
+      if (forward_step && forward_keep) begin
+        alpha_store <= forward_metric;
+      end
     end
   end
 
   // The last acquisition step goes straight to the handoff register, so the
   // next acquisition can be initialized in the same cycle.
   always_ff @(posedge clk) begin
-    if (acquire_init) begin
-      acquire_metric <= acquire_terminated ? TERMINATED : '0;
-    end else if (acquire_step) begin
-      acquire_metric <= acquire_next;
-    end
-    if (acquire_done) begin
-      handoff <= acquire_next;
+    if (acquire_enable) begin
+      if (acquire_init) begin
+        acquire_metric <= acquire_terminated ? TERMINATED : '0;
+      end else if (acquire_step) begin
+        acquire_metric <= acquire_next;
+      end
+      if (acquire_done) begin
+        handoff <= acquire_next;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (backward_init) begin
-      backward_metric <= backward_terminated ? TERMINATED : handoff;
-    end else if (backward_acs) begin
-      backward_metric <= backward_next;
+    if (backward_enable) begin
+      if (backward_init) begin
+        backward_metric <= backward_terminated ? TERMINATED : handoff;
+      end else if (backward_acs) begin
+        backward_metric <= backward_next;
+      end
     end
   end
 
@@ -301,35 +352,41 @@ module turbo_siso (
   );
 
   always_ff @(posedge clk) begin
-    if (recompute_first) begin
-      recompute_metric <= alpha_load;
-      alpha_row <= alpha_load;
-    end else if (recompute_stage1) begin
-      recompute_metric <= recompute_next;
-    end
-    if (recompute_stage1) begin
-      alpha_plus1 <= recompute_next;
-    end
-    if (recompute_stage2) begin
-      alpha_plus2 <= recompute_next;
-      alpha_held <= alpha_row;
+    if (recompute_enable) begin
+      if (recompute_load) begin
+        recompute_metric <= alpha_load;
+        alpha_row <= alpha_load;
+      end else if (recompute_stage1) begin
+        recompute_metric <= recompute_next;
+      end
+      if (recompute_stage1) begin
+        alpha_plus1 <= recompute_next;
+      end
+      if (recompute_stage2) begin
+        alpha_plus2 <= recompute_next;
+        alpha_held <= alpha_row;
+      end
     end
   end
 
   // extrinsic
+  // The alpha select comes in two copies, each serving eight states.
   logic [143:0] llr_alpha;
 
   always_comb begin
-    case (llr_alpha_select)
-      2'd0: llr_alpha = alpha_plus2;
-      2'd1: llr_alpha = alpha_plus1;
-      default: llr_alpha = alpha_held;
-    endcase
+    for (int state = 0; state < 16; state++) begin
+      case (llr_alpha_select[state / 8])
+        2'd0: llr_alpha[9 * state +: 9] = alpha_plus2[9 * state +: 9];
+        2'd1: llr_alpha[9 * state +: 9] = alpha_plus1[9 * state +: 9];
+        default: llr_alpha[9 * state +: 9] = alpha_held[9 * state +: 9];
+      endcase
+    end
   end
 
   turbo_llr u_llr (
     .clk         (clk),
     .rst_n       (rst_n),
+    .enable      (llr_enable),
     .in_valid    (llr_valid),
     .in_entry    (llr_entry),
     .in_half     (llr_half),
@@ -338,11 +395,11 @@ module turbo_siso (
     .beta        (backward_metric),
     .systematic0 (backward_raw.systematic0),
     .systematic1 (backward_raw.systematic1),
-    .parity0     (interleaved ? 5'sd0 : backward_raw.parity),
-    .parity1     (interleaved ? backward_raw.parity : 5'sd0),
+    .parity0     (llr_interleaved ? 5'sd0 : backward_raw.parity),
+    .parity1     (llr_interleaved ? backward_raw.parity : 5'sd0),
     .channel0    (backward_raw.channel0),
     .channel1    (backward_raw.channel1),
-    .interleaved (interleaved),
+    .interleaved (llr_interleaved),
     .hard        (hard),
     .out_valid   (out_valid),
     .out_entry   (out_entry),

@@ -38,7 +38,7 @@ simulate() {
 # generic netlist
 # Icarus 13 rejects the RTL (unpacked array parameters in ldpc_decoder, named struct patterns
 # in turbo_llr and turbo_schedule), so this run uses a netlist of yosys's generic gates.
-# The macros and the clock gate cell stay black boxes and get their models in the simulation.
+# The macros stay black boxes and get their models in the simulation.
 # Synthesis takes about two minutes and Icarus about five to elaborate the netlist, so both
 # results are kept until a source changes.
 generic() {
@@ -51,7 +51,7 @@ generic() {
   if [ ! -s "$folder/netlist.v" ] || [ "$(cat "$folder/netlist.sha" 2>/dev/null)" != "$stamp" ]; then
     rm -f "$folder/netlist.v" "$folder/netlist.sha"
     yosys -q -l "$folder/yosys.log" -p "
-      read_verilog -lib -DFUNCTIONAL $models tb/unit/sg13g2_slgcp_1.v
+      read_verilog -lib -DFUNCTIONAL $models
       read_slang --top fec_decoder -j 2 $packages $units
       synth -flatten -top fec_decoder -noabc
       tee -q -o $folder/netlist.stat stat
@@ -60,11 +60,11 @@ generic() {
     echo "$stamp" > "$folder/netlist.sha"
   fi
 
-  bench=$(cat tb/reset_x/reset_x_tb.sv tb/unit/sg13g2_slgcp_1.v | sha256sum | cut -c1-16)
+  bench=$(cat tb/reset_x/reset_x_tb.sv | sha256sum | cut -c1-16)
   if [ ! -s "$folder/reset_x.vvp" ] || [ "$(cat "$folder/reset_x.sha" 2>/dev/null)" != "$stamp$bench" ]; then
     rm -f "$folder/reset_x.vvp" "$folder/reset_x.sha"
     iverilog -g2012 -DFUNCTIONAL -o "$folder/reset_x.vvp" -s reset_x_tb \
-      tb/reset_x/reset_x_tb.sv "$folder/netlist.v" tb/unit/sg13g2_slgcp_1.v $models \
+      tb/reset_x/reset_x_tb.sv "$folder/netlist.v" $models \
       "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$folder/iverilog.log" 2>&1 \
       || { cat "$folder/iverilog.log"; return 1; }
     echo "$stamp$bench" > "$folder/reset_x.sha"
