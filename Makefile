@@ -59,7 +59,7 @@ FLOORPLAN_INPUTS = constraints/fec_decoder.sdc flow/floorplan.tcl flow/macros.tc
   flow/tracks.tcl flow/setup.tcl
 PLACE_INPUTS = flow/global_place.tcl flow/scan_chains.tcl flow/ties.tcl
 REPAIR_INPUTS = flow/placement.tcl
-CTS_INPUTS = flow/clock_tree.tcl flow/delay_chains.tcl
+CTS_INPUTS = flow/clock_trunk.tcl flow/clock_tree.tcl
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(VERILOG_FILES),design memories corners synthesis))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(DIE_AREA) $(CORE_AREA),floorplan))
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(GPL_TIMING_DRIVEN),placement))

@@ -1,14 +1,12 @@
-# delay chains of the latency balancer, cut back to the mean arrival
-source [file join [file dirname [info script]] delay_chains.tcl]
-trim_delay_chains
-detailed_placement
-
 # Port budgets follow the mean arrival of the built tree, so the constraints are read
 # again before timing repair.
 set ::clock_tree_built 1
 source $::env(FEC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
 
 repair_timing_helper
 detailed_placement

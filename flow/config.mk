@@ -68,10 +68,11 @@ export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 150
-export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+# flow/clock_trunk.tcl builds the clk_core tree before the tree builder runs, and the builder
+# then builds clk_apb alone with these flags.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ARGS = -clk_nets clk_apb -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 150 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
 export HOLD_SLACK_MARGIN = 0.05
