@@ -385,6 +385,64 @@ The chip feeds the TopMetal1 straps from TopMetal2. The static drop limit is 3% 
 measured from the TopMetal1 pins at the workload's power, and all of it is spent at this level.
 The drop has not been measured yet.
 
+Clock tree
+----------
+
+The ``clk_core`` tree is built by ``flow/clock_trunk.tcl`` before the tree builder runs, and
+the builder then builds ``clk_apb`` alone. An H-tree of buf_16 runs from the ``clk_core`` pin to
+64 taps, one at the centre of each tile of an 8 x 8 grid over the core (277 x 212 um), so that
+every tap is reached through the same number of stages and the same length of wire. Below each
+tap, two levels of clusters of at most eight loads reach the registers.
+
+======================== ============= ========================= ===========================
+Part                     Cells         Length or span            Stages
+======================== ============= ========================= ===========================
+Pin to core centre       buf_16        about 1,650 um            4
+Centre to quadrant node  buf_16        978 um                    2
+Quadrant to 16 nodes     buf_16        489 um                    1
+16 nodes to 64 taps      buf_16        245 um                    1
+Second-level clusters    buf_16        loads within 300 um       1
+First-level clusters     buf_8         registers within 100 um   1
+======================== ============= ========================= ===========================
+
+A stage is at most 500 um long. With the flow's estimate for clock wires (2.49 ohm and
+0.145 fF a micron), a buf_16 stage costs about 0.49 ps/um from 400 to 600 um and more outside
+that range. A register in the far corner is about 3,400 um of trunk from the pin, so the
+trunk alone takes about 1.7 ns at the slow corner, and with the two cluster levels and the port
+driver the registers arrive at 2.1 to 2.5 ns before the sizing pass below (trial e6).
+
+Every node has at most eight loads. A node with more items below it gets as many buffers as
+it needs, each with a run of its own. Clusters are cut across their longer side at multiples of
+eight, and each buffer sits at the centre of its loads. Inverters are not used, because the
+flow's clock-tree step clones every clock inverter next to its loads before the builder runs.
+
+Clock gates
+~~~~~~~~~~~
+
+A clock gate takes the place of one stage. Its registers are clustered as above up to a
+single head buffer, the gate drives only that buffer, and the gate hangs where the tree's items
+with the same number of stages below them hang: inside the tap for a gate with up to two levels
+below it, and at the H-tree node of its region, with its head beside it, for a larger or more
+spread one. A gate that gates other gates, or more than 512 registers, gets an H-tree of its
+own and sits at the pin beside a root buffer, which drives the main tree's heads as well.
+A register behind such a gate and a second one inside its tree is two gates deep, and the
+sizing pass slows the rest of the tree to match it.
+
+Balance and SRAM offset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After the tree is built, a sizing pass times it at the slow corner and sizes down, from the
+root towards the registers, every buffer whose registers all arrive more than 0.03 ns ahead of
+the 95th percentile of the arrivals. A step that takes a branch past that target is taken
+back. Drivers of registers keep buf_4 at least, for the clock slew at the register pins, and
+clock gates keep their one size. No delay cells are added.
+
+Each SRAM clock pin has a buffer of its own beside it, hung on its tap's branch beside the
+top clusters, and sized so that the SRAM is clocked 0.2 ns ahead of the register mean at the
+slow corner. The read path binds an SRAM (5.15 ns from clock to output at the slow corner), and
+its input hold times reach 0.85 ns at slow and 0.41 ns at fast, so an early SRAM clock helps
+both. The inputs lose the offset from their setup margin, which is about 5 ns.
+
 Timing targets
 --------------
 
