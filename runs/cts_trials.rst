@@ -47,3 +47,6 @@ best setting that keeps every clock net within eight loads.
 Not measured in these trials: the fast corner, hold after repair, and routed parasitics. The
 remaining depth comes from the nested gates, which only an RTL or gate-cloning change would
 remove.
+
+The trim step and the builder's tree for ``clk_core`` were later replaced by a tree of the
+project's own, recorded in :doc:`cts_trunk`.

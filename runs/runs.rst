@@ -29,6 +29,7 @@ flow6      6250b33 routed      -1.387    -148.64     -0.082      0 (GRT)        
 flow6      6250b33 ECO round 1 -0.173    -2.55       -0.028      0 (GRT)        0     1,540,533    2235.84 x 1719.90
 flow6      6250b33 ECO round 2 -0.496    -7.17       -0.001      0 (GRT)        0     1,540,533    2235.84 x 1719.90
 flow6      af13998 ECO round 3 -0.388    -5.05       +0.028      0 (GRT)        0     1,540,533    2235.84 x 1719.90
+trunk t2   79308e4 clock tree  -0.022    n/a         +0.047      n/a            none  1,540,533    2235.84 x 1719.90
 ========== ======= =========== ========= =========== =========== ============== ===== ============ ============================
 
 The routed row is signoff's timing with extracted parasitics (slow corner for setup, the
@@ -38,6 +39,7 @@ run used the working tree just before commit ad1b858, with the same decoders. Fr
 the overflow column gives global routing's overflow. Flow2 and flow3 carry the frozen RTL
 (545956d); the commit is that of the flow. Records: :doc:`first_placements` (first, noabc,
 td), :doc:`place_run1` (run1, cts1), :doc:`route1`, :doc:`cts_trials` and :doc:`flow3`
-(flow2, flow3), :doc:`flow4` (flow4, flow5) and :doc:`flow6`. The synthesis trials for sign-off's RTL
+(flow2, flow3), :doc:`flow4` (flow4, flow5), :doc:`flow6` and :doc:`cts_trunk` (trunk t2, the
+tree stage on flow7's placement). The synthesis trials for sign-off's RTL
 comparison are in :doc:`rtl_trials`. Flow4's rows after routing are sign-off's timing; the ECO
 rounds are stages on the routed database, with the commit of their scripts.

@@ -1,0 +1,173 @@
+Clock tree with an own trunk
+============================
+
+Flow6's ``clk_core`` tree arrived at 3.60 to 5.02 ns at the slow corner (skew 1.417 ns, flow6's
+final block, extracted). Its depth came from the tree builder's latency balancer, which
+delayed every tree to its latest single sink behind the two clock gates in series, from
+buffer stages every 150 um, and from the delay chains that ``flow/delay_chains.tcl`` then cut
+back. The tree stage now builds ``clk_core`` by its own script, ``flow/clock_trunk.tcl``: an
+H-tree of buf_16 from the pin to 64 taps, two cluster levels below each tap, clock gates in
+place of one stage, SRAM branches 0.2 ns ahead, and a sizing pass in place of delay cells.
+The structure and its sizes are in the specification (Clock tree). The tree builder now builds
+``clk_apb`` alone, and ``flow/delay_chains.tcl`` is gone.
+
+All trials below start from the placement of the run of record (flow7, commit 41add64, copied
+from its build folder at ``3_place``) unless marked flow6, which used flow6's placement of
+the same RTL. Figures are over every register and SRAM clock pin of ``clk_core`` at the slow
+corner, with placement parasitics and without derates.
+
+Trials
+------
+
+Rows d1 to d5 and e5 to e10 and c7a and c7b were measured by a short script in a session of
+their own, with the slow corner alone and the same quantities as
+``scripts/measure_targets.tcl``, after the script had built the tree and before the flow's
+legalization and repair. Rows e5 to e10 ran on a copy of the placement in which the two RTL
+clock gates were bypassed, so that every register sits behind at most one gate, as after the
+planned RTL change. Rows t1, t2 and stock are the flow's own tree stage (``do-4_1_cts``),
+measured by ``scripts/measure_targets.tcl``, with the flow's setup and hold after the post-tree
+repair. Register skew leaves the SRAMs out, and the SRAM offset is the SRAM arrivals less the
+register mean.
+
+===== ======== ================================= ==================== ======= ================ ======= =====================
+Trial Netlist  Change                            Insertion (ns)       Reg.    SRAM offset (ns) Clock   Setup / hold after
+                                                 min / mean / max     skew                     buffers repair (ns)
+===== ======== ================================= ==================== ======= ================ ======= =====================
+stock current  flow7's tree stage (builder,      4.11 / 4.37 / 4.70   0.60    -0.04 to +0.20   3,585   -0.037 / +0.046
+               delay chains trimmed)
+d1    flow6    H-tree to 16 taps, 4 cluster      1.77 / 2.70 / 3.80   n/m     n/m              3,304   not run
+               levels, gates at their registers
+d2    flow6    gate beside its head buffer       1.81 / 2.43 / 2.66   n/m     n/m              3,309   not run
+d3    flow6    3 levels, one tap buffer for      1.90 / 2.50 / 2.90   n/m     n/m              3,260   not run
+               every eight top items
+d4    flow6    gates above the taps at their     1.88 / 2.47 / 2.87   n/m     n/m              3,260   not run
+               node
+d5    flow6    2 cluster levels, 16 taps         1.79 / 2.52 / 3.08   n/m     n/m              3,313   not run
+e5    single   as d4                             1.81 / 2.21 / 2.62   n/m     n/m              3,173   not run
+e6    single   H-tree to 64 taps                 1.74 / 2.32 / 2.53   n/m     n/m              3,179   not run
+e7    single   sizing by subtree means           2.25 / 2.93 / 3.26   n/m     n/m              3,179   not run
+e8    single   sizing by the earliest and        2.12 / 2.45 / 2.69   n/m     n/m              3,179   not run
+               latest register, both ways
+e9    single   sizing down only, steps that      2.02 / 2.37 / 2.49   0.47    n/m              3,179   not run
+               overshoot taken back
+c7a   current  as e9, 20 rounds                  2.44 / 2.72 / 2.82   0.38    -0.26 to +0.07   3,235   not run
+e10   single   inverter runs, SRAM branch at     1.75 / 2.31 / 2.42   0.41    -0.56 to -0.43   3,111   not run
+               the node above the tap
+c7b   current  buffers only, SRAM branch at the  2.27 / 2.56 / 2.80   0.53    -0.28 to -0.13   3,209   not run
+               tap, target taken each round
+t1    current  as e10 in the flow                2.88 / 3.61 / 4.17   1.15    -0.73 to -0.27   3,349   -0.090 / +0.048
+t2    current  as c7b in the flow                2.30 / 2.63 / 2.85   0.55    -0.33 to -0.11   3,254   -0.022 / +0.047
+===== ======== ================================= ==================== ======= ================ ======= =====================
+
+Cause and fix
+-------------
+
+The first H-tree (d1) ran to the centre of each of 16 tiles, with four cluster levels below.
+Its latest registers sat behind a gate that the script had left at its registers' centre, 700
+um from the trunk node that drove it, and behind a head buffer another 600 um away, so the weak
+gate drove two long wires (1.06 ns for that gate alone). Moving each gate beside its head buffer
+(d2) took the latest arrival from 3.80 to 2.66 ns, but left 17 loads on one tap, over the
+fanout limit. From d3 on, a node with more than eight items below it gets one buffer for every
+eight, each with its own run, which keeps every net within eight loads.
+
+In d3 and d4, the gates whose registers span more than a tile hung on the trunk's nodes, and
+a gate 600 um from its node took 0.48 ns of wire. Such gates now sit at their node with their
+head beside them, and the head drives the wire. The tile level itself then set the spread: with
+16 taps, a tap's branch reached registers from 0.36 to 1.0 ns after the tap, depending on how far
+and how many. An H-tree to 64 smaller tiles (e6) made every tap's branch 245 um long and took
+the spread inside a tile to 0.36 to 0.67 ns.
+
+The remaining spread came from the different loads of the branches, which the sizing pass
+evens out. Sizing by the mean of each branch in both directions (e7) chased its own target
+upward, because slowing the early branches raised the percentile that it aimed at. Sizing by
+the earliest and latest register of a branch in both directions (e8) oscillated, because a
+larger buffer loads its parent and slows its siblings. Sizing down alone, with a step taken
+back when it takes a branch past the target (e9), met 2.49 ns at most on the single-gate
+netlist. On the current netlist (c7a) the two gates in series at the root of the SISO and lane
+trees add about 0.3 ns, and the pass slows the rest of the tree to match them.
+
+The inverter runs of e10 were about 0.06 ps/um faster than buffers in the estimate, but in the
+flow (t1) the tree step's ``repair_clock_inverters``, which runs after the script, cloned every
+inverter of the trunk next to its loads, so the root drove 400 um runs directly and the tree
+came out 1.3 ns wide. t1 also showed that a target fixed at the first timing lets the pass size
+the root down, once the latest branches have become faster through their parents' lighter
+loads. The tree now has buffers only, and the target is taken afresh in each round (c7b, t2).
+
+The SRAM branch first hung one level above the taps (e10), which clocked the SRAMs 0.43 to
+0.56 ns ahead. It now hangs on the tap's branch, beside the top clusters, and the pass sizes its
+buffer towards 0.2 ns ahead of the register mean (c7b: 0.13 to 0.28 ns).
+
+Results of t2
+-------------
+
+t2 is commit 79308e4's tree stage on flow7's placement. The tree stage took 1,100 s for the
+script (20 rounds of the sizing pass, with both corners loaded) and about 6 minutes for the
+builder's ``clk_apb``, legalization and repair, at 4 threads. ``scripts/measure_targets.tcl``
+on its database:
+
+.. code-block:: text
+
+   clock     corner   pins     min    mean     max    skew
+   clk_apb   slow     199   0.900   1.060   1.110   0.211
+   clk_core  slow   12738   2.296   2.626   2.854   0.558
+   clk_apb   fast     199   0.404   0.474   0.500   0.096
+   clk_core  fast   12738   1.220   1.412   1.717   0.497
+
+Against flow7's own tree stage on the same placement, the mean insertion is 1.75 ns lower and
+the register skew 0.04 ns lower, and the post-tree repair needed 737 hold buffers instead of
+1,511. Before that repair the tree stage read setup -2.606 ns and hold -0.519 ns. The setup
+misses are the enables of the gates that the script moved to the trunk's nodes and to the pin,
+which the repair buffered. The builder inserted 4 delay buffers in ``clk_apb``, whose skew
+rose from 0.113 to 0.211 ns.
+
+The aim is not met on this netlist: the latest register arrives at 2.854 ns against 2.5, and
+the registers spread over 0.552 ns against 0.35. The latest registers are behind the SISO's RTL
+gate at the pin and a second, inferred gate inside its tree, and the sizing pass slows the rest
+of the tree towards them. On the netlist with one gate at most (e9, e10), the latest register
+arrived at 2.42 to 2.49 ns and the spread was 0.41 to 0.47 ns.
+
+Global route
+~~~~~~~~~~~~
+
+t2's tree went through the flow's own global-route stage (``do-5_1_grt``, 1,210 s at 4
+threads). The stage's repair then ended as below, against flow7's stage on the stock tree:
+
+============================== ================ ================
+Figure                         t2               flow7 (stock)
+============================== ================ ================
+Overflow                       0                0
+Wire length (first route)      8,426,973 um     8,404,358 um
+Setup after repair             +0.001 ns        -0.091 ns (6)
+Hold after repair              +0.050 ns        +0.050 ns
+Hold buffers added             51               589
+============================== ================ ================
+
+Insertion was then measured on each block's global routes (routed again in a session of its
+own with the flow's layer settings, parasitics from the routes, slow corner, no derates):
+
+============================== ===================== ======== ================
+Tree                           Min / mean / max (ns) Reg.     SRAM offset (ns)
+                                                     skew
+============================== ===================== ======== ================
+t2                             2.077 / 2.371 / 2.755 0.678    -0.30 to +0.08
+flow7 (stock)                  3.886 / 4.246 / 4.555 0.669    -0.09 to +0.15
+============================== ===================== ======== ================
+
+``scripts/measure_targets.tcl`` on t2 with these parasitics gave 2.074 / 2.371 / 2.755 ns
+(skew 0.681) at slow and 0.955 / 1.104 / 1.278 ns (0.323) at fast. The routes lower the
+insertion by 0.25 ns but widen the spread, because the sizing pass balanced the tree on the
+placement estimate, whose clock wire has 2.49 ohm a micron against about 1 on Metal3 to Metal5.
+
+Not measured
+------------
+
+- Sign-off was not run on any of these trees, so its port-skew bar, clock slew and electrical
+  checks were not judged. The register spread of t2 (0.552 ns at the tree stage) is wider than
+  the port-skew bar of 0.5 ns, so port registers may still miss it.
+- Clock slew at the register pins at the typical corner was not measured by the project's
+  scripts.
+- The netlist with at most one gate per register was emulated by bypassing the two RTL gates
+  in a copy of the placement (e5 to e10 and e11); it has not been synthesized, and its tree has
+  not been through the flow's tree stage, repair or global route.
+- Fast-corner hold after global route is the flow's own repair figure; it was not timed again.
+- Detailed routing and extraction were not run on any tree of this record.
