@@ -19,7 +19,7 @@ corner, with placement parasitics and without derates.
 Trials
 ------
 
-Rows d1 to d5 and e5 to e10 and c7a and c7b were measured by a short script in a session of
+Rows d1 to d5, e5 to e11, c7a and c7b were measured by a short script in a session of
 their own, with the slow corner alone and the same quantities as
 ``scripts/measure_targets.tcl``, after the script had built the tree and before the flow's
 legalization and repair. Rows e5 to e10 ran on a copy of the placement in which the two RTL
@@ -55,6 +55,7 @@ e10   single   inverter runs, SRAM branch at     1.75 / 2.31 / 2.42   0.41    -0
                the node above the tap
 c7b   current  buffers only, SRAM branch at the  2.27 / 2.56 / 2.80   0.53    -0.28 to -0.13   3,209   not run
                tap, target taken each round
+e11   single   as t2                             1.92 / 2.26 / 2.50   0.58    -0.31 to -0.18   3,140   not run
 t1    current  as e10 in the flow                2.88 / 3.61 / 4.17   1.15    -0.73 to -0.27   3,349   -0.090 / +0.048
 t2    current  as c7b in the flow                2.30 / 2.63 / 2.85   0.55    -0.33 to -0.11   3,254   -0.022 / +0.047
 ===== ======== ================================= ==================== ======= ================ ======= =====================
@@ -100,7 +101,9 @@ buffer towards 0.2 ns ahead of the register mean (c7b: 0.13 to 0.28 ns).
 Results of t2
 -------------
 
-t2 is commit 79308e4's tree stage on flow7's placement. The tree stage took 1,100 s for the
+t2 ran the scripts of commit 79308e4 before two edits that change no tree built here: a
+stricter limit on a gate's level and a final check that every clock pin is driven again. The
+tree stage took 1,100 s for the
 script (20 rounds of the sizing pass, with both corners loaded) and about 6 minutes for the
 builder's ``clk_apb``, legalization and repair, at 4 threads. ``scripts/measure_targets.tcl``
 on its database:
@@ -123,8 +126,17 @@ rose from 0.113 to 0.211 ns.
 The aim is not met on this netlist: the latest register arrives at 2.854 ns against 2.5, and
 the registers spread over 0.552 ns against 0.35. The latest registers are behind the SISO's RTL
 gate at the pin and a second, inferred gate inside its tree, and the sizing pass slows the rest
-of the tree towards them. On the netlist with one gate at most (e9, e10), the latest register
-arrived at 2.42 to 2.49 ns and the spread was 0.41 to 0.47 ns.
+of the tree towards them. On the netlist with one gate at most, the final scripts (e11) put the
+latest register at 2.496 ns, within the aim, and 98% of the registers within 0.35 ns (2.105 to
+2.454 ns), but the earliest at 1.916 ns. Those early registers sit below a gate that hangs at the
+core centre, and every buffer of their branch is already at the smallest size that the pass
+may use, so the pass cannot slow them further.
+
+With typical libraries and placement parasitics, the worst clock slew at a register pin was
+67 ps on t2, against 263 ps on flow7's stock tree (a register behind one of its delay chains).
+No output of the tree's buffers drives more than eight pins at the tree stage. At global route,
+the antenna repair adds up to four diodes to some clock nets, which sign-off leaves out of the
+fanout count.
 
 Global route
 ~~~~~~~~~~~~
@@ -164,8 +176,8 @@ Not measured
 - Sign-off was not run on any of these trees, so its port-skew bar, clock slew and electrical
   checks were not judged. The register spread of t2 (0.552 ns at the tree stage) is wider than
   the port-skew bar of 0.5 ns, so port registers may still miss it.
-- Clock slew at the register pins at the typical corner was not measured by the project's
-  scripts.
+- The clock slew and fanout figures above come from a session of their own, not from the
+  project's scripts or sign-off.
 - The netlist with at most one gate per register was emulated by bypassing the two RTL gates
   in a copy of the placement (e5 to e10 and e11); it has not been synthesized, and its tree has
   not been through the flow's tree stage, repair or global route.
