@@ -102,8 +102,9 @@ Results of t2
 -------------
 
 t2 ran the scripts of commit 79308e4 before two edits that change no tree built here: a
-stricter limit on a gate's level and a final check that every clock pin is driven again. The
-tree stage took 1,100 s for the
+stricter limit on a gate's level and a final check that every clock pin is driven again.
+``make cts BUILD=build/flow NUM_CORES=4`` at commit 8916c6e, on the same placement, wrote a
+database identical to t2's, byte for byte. The tree stage took 1,100 s for the
 script (20 rounds of the sizing pass, with both corners loaded) and about 6 minutes for the
 builder's ``clk_apb``, legalization and repair, at 4 threads. ``scripts/measure_targets.tcl``
 on its database:
