@@ -119,9 +119,10 @@ on its database:
 
 Against flow7's own tree stage on the same placement, the mean insertion is 1.75 ns lower and
 the register skew 0.04 ns lower, and the post-tree repair needed 737 hold buffers instead of
-1,511. Before that repair the tree stage read setup -2.606 ns and hold -0.519 ns. The setup
-misses are the enables of the gates that the script moved to the trunk's nodes and to the pin,
-which the repair buffered. The builder inserted 4 delay buffers in ``clk_apb``, whose skew
+1,511. Before that repair the tree stage read setup -2.606 ns on 391 endpoints and hold
+-0.519 ns. The worst setup endpoint was the test-enable pin of the SISO's RTL gate
+(``u_turbo.u_siso_gate.u_cell/SCE``), which the script moves beside the clock pin, where its
+clock arrives early. The builder inserted 4 delay buffers in ``clk_apb``, whose skew
 rose from 0.113 to 0.211 ns.
 
 The aim is not met on this netlist: the latest register arrives at 2.854 ns against 2.5, and
