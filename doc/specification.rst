@@ -498,9 +498,11 @@ Replicated control registers    Flow6's worst setup path (-0.496 ns) ran from th
                                 group of registers.
 =============================== ==============================================================
 
-The copies are listed below. Each is a separate register with the same input as the one it
-copies, so synthesis keeps it apart (registers carry ``keep`` from synthesis on, and the copies
-are never bits of one vector, which synthesis would fold into one register).
+The copies are listed below. Each is a register of its own with the same input as the one it
+copies, and synthesis keeps it apart because registers carry ``keep`` from synthesis on.
+Synthesis does fold the bits of one vector register that share one input, so the copies are
+separate signals or elements of a packed array written one by one. The eight bits of
+``lane_enable``, loaded with constants, stay eight registers in the synthesized netlist.
 
 ================================== ============================ ==================================
 Copy                               Copies                       Serves
