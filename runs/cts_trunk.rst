@@ -24,7 +24,7 @@ their own, with the slow corner alone and the same quantities as
 ``scripts/measure_targets.tcl``, after the script had built the tree and before the flow's
 legalization and repair. Rows e5 to e10 ran on a copy of the placement in which the two RTL
 clock gates were bypassed, so that every register sits behind at most one gate, as after the
-planned RTL change. Rows t1, t2 and stock are the flow's own tree stage (``do-4_1_cts``),
+planned RTL change, and so did t3. Rows t1, t2, t3 and stock are the flow's own tree stage (``do-4_1_cts``),
 measured by ``scripts/measure_targets.tcl``, with the flow's setup and hold after the post-tree
 repair. Register skew leaves the SRAMs out, and the SRAM offset is the SRAM arrivals less the
 register mean.
@@ -58,6 +58,7 @@ c7b   current  buffers only, SRAM branch at the  2.27 / 2.56 / 2.80   0.53    -0
 e11   single   as t2                             1.92 / 2.26 / 2.50   0.58    -0.31 to -0.18   3,140   not run
 t1    current  as e10 in the flow                2.88 / 3.61 / 4.17   1.15    -0.73 to -0.27   3,349   -0.090 / +0.048
 t2    current  as c7b in the flow                2.30 / 2.63 / 2.85   0.55    -0.33 to -0.11   3,254   -0.022 / +0.047
+t3    single   as e11 in the flow                2.01 / 2.34 / 2.54   0.47    -0.33 to -0.23   3,155   -0.002 / +0.038
 ===== ======== ================================= ==================== ======= ================ ======= =====================
 
 Cause and fix
@@ -132,7 +133,11 @@ of the tree towards them. On the netlist with one gate at most, the final script
 latest register at 2.496 ns, within the aim, and 98% of the registers within 0.35 ns (2.105 to
 2.454 ns), but the earliest at 1.916 ns. Those early registers sit below a gate that hangs at the
 core centre, and every buffer of their branch is already at the smallest size that the pass
-may use, so the pass cannot slow them further.
+may use, so the pass cannot slow them further. The same netlist through the flow's tree stage
+(t3, at the same commit) came out at 2.006 / 2.340 / 2.536 ns over all pins, its registers
+spread over 0.468 ns (98% within 0.25 ns), with setup -0.002 ns and hold +0.038 ns after the
+repair and 915 hold buffers. Legalization and repair took its latest register 0.04 ns past
+the aim.
 
 With typical libraries and placement parasitics, the worst clock slew at a register pin was
 67 ps on t2, against 263 ps on flow7's stock tree (a register behind one of its delay chains).
@@ -181,7 +186,7 @@ Not measured
 - The clock slew and fanout figures above come from a session of their own, not from the
   project's scripts or sign-off.
 - The netlist with at most one gate per register was emulated by bypassing the two RTL gates
-  in a copy of the placement (e5 to e10 and e11); it has not been synthesized, and its tree has
-  not been through the flow's tree stage, repair or global route.
+  in a copy of the placement (e5 to e11, t3); it has not been synthesized, and its tree has
+  not been through global route.
 - Fast-corner hold after global route is the flow's own repair figure; it was not timed again.
 - Detailed routing and extraction were not run on any tree of this record.
