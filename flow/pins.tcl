@@ -28,7 +28,7 @@ proc spread {names edge from to} {
     set layer Metal3
     set pitch 0.42
   } else {
-    set layer Metal2
+    set layer Metal4
     set pitch 0.48
   }
   set step [expr {($to - $from) / ([llength $names] + 1)}]

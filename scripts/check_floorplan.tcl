@@ -259,9 +259,11 @@ if {[dict size $boxes] == 7} {
         east {set ok [expr {$x1 == [$die xMax] && $y0 > $from && $y1 < $to}]}
         north {set ok [expr {$y1 == [$die yMax] && $x0 > $from && $x1 < $to}]}
       }
-      set layers [lsort -unique [lmap pin [$term getBPins] {lmap shape [$pin getBoxes] {[$shape getTechLayer] getName}}]]
-      set ok [expr {$ok && [llength [lsearch -all -inline -not -regexp $layers {^\{?Metal[2-5]\}?$}]] == 0}]
-      set where "$edge edge $where"
+      # each edge on the specification's pin layer
+      set layer [dict get {west Metal3 east Metal3 north Metal4} $edge]
+      set layers [lsort -unique [concat {*}[lmap pin [$term getBPins] {lmap shape [$pin getBoxes] {[$shape getTechLayer] getName}}]]]
+      set ok [expr {$ok && $layers eq [list $layer]}]
+      set where "$edge edge on $layer $where"
     }
     if {$where eq ""} {
       set where "no edge assigned"
