@@ -7,9 +7,10 @@ function at the ports is given in :doc:`interface`, and its size and macro arran
 :doc:`specification`. The outline is 2235.84 x 1719.90 um.
 
 The block is not signed off. The state of the routed block and of each sign-off check is in the
-README and the run records. The figures below name the run that made them. Flow7, the run of
-record of ``make signoff``, gives the figures of the final block, and they replace those of
-flow6 here once it has ended.
+README and the run records. The figures below name the run that made them. Those of the clocks
+and port timing come from flow7's block after its second ECO round (``eco2``), with sign-off's
+extraction of it. The final block of ``make signoff`` (``eco3``) gives the figures that replace
+them.
 
 Hand-off views
 --------------
@@ -56,7 +57,7 @@ enabled in the timer (in OpenSTA ``sta_recovery_removal_checks_enabled`` and
 session at each corner (``scripts/check_views_sdc.tcl``). The file must read without a
 warning, and the worst setup and hold slack, and the slack of every endpoint, must equal
 sign-off's within 1 ps plus the shift described under Port timing, which must itself stay
-under 20 ps (it was at most 9 ps on flow6).
+under 20 ps (under 1 ps on flow7's ``eco2``, 9 ps on flow6's ``eco3``).
 
 The block was timed, and its models written, with the standard-cell Liberty of the flow's
 platform (``sg13g2_stdcell``, revision 0.1.3) and the SRAM Liberty of the kit. The kit's own
@@ -114,23 +115,22 @@ them. Every crossing is inside the block. Each clock has one tree inside the blo
 insertion the chip's tree must balance against. The table gives the insertion from the clock
 pin to the flip-flops' clock pins (the SRAM clock pins aside) with an ideal edge at the pin, as
 printed by ``make views``, and sign-off's mean arrival, which counts from a ``sg13g2_buf_4``
-driving the pin. Flow6's block after its third ECO round (``eco3``) gave these, with
-sign-off's extraction of it.
+driving the pin. Flow7's ``eco2`` gave these.
 
 ============= ================= ========== ================ ================= =============
 Clock         Corner            Mean       Flip-flops (ns)  Sign-off's mean   Pin load
 ============= ================= ========== ================ ================= =============
-``clk_core``  slow_1p08V_125C   3.966 ns   3.498 to 4.976   4.171 ns          0.112 pF
-``clk_core``  fast_1p32V_m40C   1.685 ns   1.497 to 2.139   1.743 ns          0.094 pF
-``clk_apb``   slow_1p08V_125C   0.895 ns   0.849 to 0.958   1.048 ns          0.071 pF
-``clk_apb``   fast_1p32V_m40C   0.383 ns   0.370 to 0.414   0.430 ns          0.062 pF
+``clk_core``  slow_1p08V_125C   3.899 ns   3.563 to 4.375   4.138 ns          0.135 pF
+``clk_core``  fast_1p32V_m40C   1.659 ns   1.516 to 1.900   1.727 ns          0.112 pF
+``clk_apb``   slow_1p08V_125C   0.895 ns   0.857 to 0.966   1.037 ns          0.063 pF
+``clk_apb``   fast_1p32V_m40C   0.381 ns   0.372 to 0.417   0.425 ns          0.056 pF
 ============= ================= ========== ================ ================= =============
 
 The fast rows are estimates, because the SRAMs' clock pins load the tree with their -55 C
-model there (see Estimates). The skew of ``clk_core`` over all its flip-flops is 1.477 ns at
+model there (see Estimates). The skew of ``clk_core`` over all its flip-flops is 0.811 ns at
 the slow corner in sign-off's figure for that block. The registers of the stream ports lie
-within 0.564 ns of the mean at the slow corner, against sign-off's limit of 0.5 ns, which is
-listed as open.
+within 0.475 ns of the mean at the slow corner and 0.210 ns at the fast corner, against
+sign-off's limit of 0.5 ns.
 
 Port timing
 -----------
@@ -147,11 +147,12 @@ the models needs no allowance of its own.
 The internal budget is the period less the external delay and the 220 ps setup uncertainty.
 The minimum external delay is 0 ns on all ports, and the hold uncertainty is 50 ps. The
 shipped SDC names one reference register for each clock, the register nearest the mean arrival
-at both corners (``u_turbo.u_output.buffer[9][6]`` for ``clk_core`` and
-``u_apb_registers.length_errors[8]`` for ``clk_apb`` on flow6's ``eco3``). Its arrival
-differs from the mean by 7 ps at the slow corner and 8 ps at the fast corner for ``clk_core``,
-and by under 1 ps for ``clk_apb``. Sign-off takes the register nearest the mean at each corner
-alone, which is why port paths in the shipped file differ from sign-off's by up to that much.
+at both corners (``u_turbo.u_siso.u_buffer.entry[2][500]`` for ``clk_core`` and
+``u_apb_registers.codewords[11]`` for ``clk_apb`` on flow7's ``eco2``). Its arrival differs
+from the mean by under 1 ps at both corners there. Sign-off takes the register nearest the
+mean at each corner alone, so port paths in the shipped file can differ from sign-off's by the
+difference between the two registers (up to 9 ps on flow6's ``eco3``, where no register lay
+near the mean at both corners).
 
 ============================ ======= =========== ========== ============== ========= =======
 Ports                        Mode    Clock       External   Internal       Driver    Load

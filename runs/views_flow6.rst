@@ -113,9 +113,32 @@ Every worst slack was within 0.7 ps of sign-off's. The layout check passed as on
 ``make bad-views`` caught all five faults: 49 endpoints apart for the changed budget, and a
 reference register 258.7 ps from sign-off's.
 
+After flow7's second ECO round (``eco2``, with ``signoff_eco2``, its own extraction and timing
+of that block) ``make views`` took 13 min 31 s and passed every check. The reference registers
+were ``u_turbo.u_siso.u_buffer.entry[2][500]`` and ``u_apb_registers.codewords[11]``, within
+1 ps of the mean at both corners.
+
+====== ====== ========== ========= ========= ==========
+Mode   Corner Setup (ns) Hold (ns) Endpoints Largest
+                                             difference
+====== ====== ========== ========= ========= ==========
+func   slow   0.1536     0.0830    56,197    0.0005 ns
+func   fast   2.6433     0.0470    56,197    0.0007 ns
+shift  slow   24.4185    0.0832    54,633    0.0005 ns
+shift  fast   27.8346    0.0470    54,633    0.0007 ns
+====== ====== ========== ========= ========= ==========
+
+``make views`` printed the insertion of that block::
+
+   views: clk_core insertion at slow_1p08V_125C from the clock pin: mean 3.899 ns, flip-flops 3.563 to 4.375 ns
+   views: clk_apb insertion at slow_1p08V_125C from the clock pin: mean 0.895 ns, flip-flops 0.857 to 0.966 ns
+   views: clk_core insertion at fast_1p32V_m40C from the clock pin: mean 1.659 ns, flip-flops 1.516 to 1.900 ns
+   views: clk_apb insertion at fast_1p32V_m40C from the clock pin: mean 0.381 ns, flip-flops 0.372 to 0.417 ns
+
 Not run
 -------
 
 The views were not made on a final block of ``make signoff``: flow6's own ``make signoff``
-ended at ``eco2``, and flow7 had not reached its final block. The timing models were read by
+ended at ``eco2``, and flow7's ``make signoff`` stopped in its third ECO round (``make[1]: ***
+wait: No child processes.``) before it wrote ``eco3``. The timing models were read by
 OpenSTA without a warning, but not compared with the block in a chip-level session.
