@@ -8,9 +8,9 @@ function at the ports is given in :doc:`interface`, and its size and macro arran
 
 The block is not signed off. The state of the routed block and of each sign-off check is in the
 README and the run records. The figures below name the run that made them. Those of the clocks
-and port timing come from flow7's block after its second ECO round (``eco2``), with sign-off's
-extraction of it. The final block of ``make signoff`` (``eco3``) gives the figures that replace
-them.
+and port timing come from flow7's final block (``eco2``), with the extraction and timing that
+sign-off made of it at the end of the ECO stage. Flow7's own ``make views``, after its full
+sign-off run, gives the figures of record for the same block.
 
 Hand-off views
 --------------

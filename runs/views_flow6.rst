@@ -113,7 +113,7 @@ Every worst slack was within 0.7 ps of sign-off's. The layout check passed as on
 ``make bad-views`` caught all five faults: 49 endpoints apart for the changed budget, and a
 reference register 258.7 ps from sign-off's.
 
-After flow7's second ECO round (``eco2``, with ``signoff_eco2``, its own extraction and timing
+On flow7's final block (``eco2``, with ``signoff_eco2``, the ECO stage's extraction and timing
 of that block) ``make views`` took 13 min 31 s and passed every check. The reference registers
 were ``u_turbo.u_siso.u_buffer.entry[2][500]`` and ``u_apb_registers.codewords[11]``, within
 1 ps of the mean at both corners.
@@ -138,7 +138,8 @@ shift  fast   27.8346    0.0470    54,633    0.0007 ns
 Not run
 -------
 
-The views were not made on a final block of ``make signoff``: flow6's own ``make signoff``
-ended at ``eco2``, and flow7's ``make signoff`` stopped in its third ECO round (``make[1]: ***
-wait: No child processes.``) before it wrote ``eco3``. The timing models were read by
-OpenSTA without a warning, but not compared with the block in a chip-level session.
+Flow7's ``eco2`` is the final block since the ECO stage went back to two rounds, but these
+views used the ECO stage's sign-off run of it (``signoff_eco2``), not the full sign-off run of
+record, which had not ended. Flow7's first third round had stopped with ``make[1]: *** wait: No
+child processes.`` before it wrote ``eco3``. The timing models were read by OpenSTA without a
+warning, but not compared with the block in a chip-level session.
