@@ -140,6 +140,6 @@ Not run
 
 Flow7's ``eco2`` is the final block since the ECO stage went back to two rounds, but these
 views used the ECO stage's sign-off run of it (``signoff_eco2``), not the full sign-off run of
-record, which had not ended. Flow7's first third round had stopped with ``make[1]: *** wait: No
+record, which had not ended. An earlier third round of flow7 had stopped with ``make[1]: *** wait: No
 child processes.`` before it wrote ``eco3``. The timing models were read by OpenSTA without a
 warning, but not compared with the block in a chip-level session.
