@@ -128,7 +128,9 @@ shift  slow   24.4185    0.0832    54,633    0.0005 ns
 shift  fast   27.8346    0.0470    54,633    0.0007 ns
 ====== ====== ========== ========= ========= ==========
 
-``make views`` printed the insertion of that block::
+``make bad-views`` caught all five faults on it (49 endpoints apart for the changed budget, a
+reference register 264.4 ps from sign-off's). ``make views`` printed the insertion of that
+block::
 
    views: clk_core insertion at slow_1p08V_125C from the clock pin: mean 3.899 ns, flip-flops 3.563 to 4.375 ns
    views: clk_apb insertion at slow_1p08V_125C from the clock pin: mean 0.895 ns, flip-flops 0.857 to 0.966 ns
