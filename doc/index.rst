@@ -14,3 +14,4 @@ reference model are written from the interface and arithmetic chapters.
    units
    integration
    design_review
+   release

@@ -6,11 +6,10 @@ the frame processor (east), with its APB, scan, clock and reset pins on the nort
 function at the ports is given in :doc:`interface`, and its size and macro arrangement in
 :doc:`specification`. The outline is 2235.84 x 1719.90 um.
 
-The block is not signed off. The state of the routed block and of each sign-off check is in the
-README and the run records. The figures below name the run that made them. Those of the clocks
-and port timing come from flow7's final block (``eco2``), with the extraction and timing that
-sign-off made of it at the end of the ECO stage. Flow7's own ``make views``, after its full
-sign-off run, gives the figures of record for the same block.
+Release 1.0 of the block is signed off. The figures below name the run that made them. Those
+of the clocks and port timing come from flow7's final block (``eco2``), with the extraction
+and timing that sign-off made of it at the end of the ECO stage, which the full sign-off run of
+``make signoff`` repeated with equal slacks.
 
 Hand-off views
 --------------
@@ -185,9 +184,9 @@ strap takes none. It is joined to the others inside the block. The block uses no
 
 The specification allows a static drop of 3% on each rail. The block's own drop is counted from
 its TopMetal1 pins, with every pin shape held at the supply, at the workload's power at the
-typical corner. On flow6's final block of ``make signoff`` (``eco2``), the last run with
-sign-off's ``ir`` check, it was 0.088% (1.06 mV) on VDD and 0.080% (0.96 mV) on VSS, both
-estimates (see Estimates). The block thus leaves 2.91% of each rail to the chip, from the
+typical corner. On flow7's final block (``eco2``), in the sign-off run of release 1.0, it was
+0.060% (0.72 mV) on VDD and 0.067% (0.80 mV) on VSS, both estimates (see Estimates). The block
+thus leaves 2.93% of each rail to the chip, from the
 chip's supply to the block's TopMetal1 pins. Note that the block's sign-off limit counts the
 whole 3% at the block's level, so it does not hold the block to its share.
 

@@ -29,6 +29,10 @@ flow6      6250b33 routed      -1.387    -148.64     -0.082      0 (GRT)        
 flow6      6250b33 ECO round 1 -0.173    -2.55       -0.028      0 (GRT)        0     1,540,533    2235.84 x 1719.90
 flow6      6250b33 ECO round 2 -0.496    -7.17       -0.001      0 (GRT)        0     1,540,533    2235.84 x 1719.90
 flow6      af13998 ECO round 3 -0.388    -5.05       +0.028      0 (GRT)        0     1,540,533    2235.84 x 1719.90
+flow7      41add64 clock tree  -0.037    n/a         +0.046      0 (GRT)        none  1,543,980    2235.84 x 1719.90
+flow7      41add64 routed      -0.346    -0.49       -0.190      0 (GRT)        0     1,543,980    2235.84 x 1719.90
+flow7      41add64 ECO round 1 -0.037    -0.11       -0.007      0 (GRT)        0     1,543,980    2235.84 x 1719.90
+flow7      41add64 ECO round 2 +0.154    0           +0.047      0 (GRT)        0     1,543,980    2235.84 x 1719.90
 ========== ======= =========== ========= =========== =========== ============== ===== ============ ============================
 
 The routed row is signoff's timing with extracted parasitics (slow corner for setup, the
@@ -38,7 +42,7 @@ run used the working tree just before commit ad1b858, with the same decoders. Fr
 the overflow column gives global routing's overflow. Flow2 and flow3 carry the frozen RTL
 (545956d); the commit is that of the flow. Records: :doc:`first_placements` (first, noabc,
 td), :doc:`place_run1` (run1, cts1), :doc:`route1`, :doc:`cts_trials` and :doc:`flow3`
-(flow2, flow3), :doc:`flow4` (flow4, flow5) and :doc:`flow6`. The synthesis trials for sign-off's RTL
+(flow2, flow3), :doc:`flow4` (flow4, flow5), :doc:`flow6` and :doc:`flow7` (release 1.0). The synthesis trials for sign-off's RTL
 comparison are in :doc:`rtl_trials`, and the first hand-off views with their checks, made on
 flow6's ``eco3`` and flow7's routed block, in :doc:`views_flow6`. The proofs of the mutants
 that sign-off's bench left alive are in :doc:`mutants`, and the reset check's runs on gate
