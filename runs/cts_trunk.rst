@@ -190,3 +190,37 @@ Not measured
   not been through global route.
 - Fast-corner hold after global route is the flow's own repair figure; it was not timed again.
 - Detailed routing and extraction were not run on any tree of this record.
+
+Flow8: the tree stage of the one-gate RTL
+-----------------------------------------
+
+Flow8 is ``make cts BUILD=build/flow NUM_CORES=4`` from a clean clone of commit 9ff694a, which
+carries the one-gate RTL with its replicated control registers, the per-layer wire RC and this
+tree, followed by the flow's global route (``do-5_1_grt``) at 4 threads. At the tree stage the
+flow's repair ended at -0.001 ns of setup and +0.049 ns of hold, and
+``scripts/measure_targets.tcl`` read, with placement parasitics:
+
+.. code-block:: text
+
+   clock     corner   pins     min    mean     max    skew
+   clk_apb   slow     199   0.877   1.036   1.101   0.223
+   clk_core  slow   12773   2.027   2.387   2.657   0.630
+   clk_core  fast   12773   1.016   1.343   1.668   0.652
+
+The SRAMs arrive 0.00 to 0.36 ns ahead of their capture registers at slow. The latest pin is
+0.16 ns past the 2.5 ns aim, and the spread over all pins, SRAMs included, is 0.63 ns.
+
+Global route then stopped:
+
+.. code-block:: text
+
+   Metal4          698478        178490           25.55%             0 /  2 / 358
+   Total          2340579        883393           37.74%             3 /  3 / 516
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Of the 502 congested gcells, 472 lie between x 0 and 800 um and y 600 and 1,200 um, beside
+the input SRAMs on the west edge, and many hold only nets of this tree
+(``clknet_core_gate_*``, ``clknet_core_trunk_*``) on gcells of zero capacity. Trunk t2, the
+same tree on flow7's placement of the frozen RTL with the old wire values, routed with no
+overflow. The cause has not been traced further: the new RTL's placement and the new wire
+values both differ from t2, and the congestion map was not read beyond the report.
