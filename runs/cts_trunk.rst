@@ -219,8 +219,8 @@ Global route then stopped:
    [ERROR GRT-0116] Global routing finished with congestion.
 
 Of the 502 congested gcells, 472 lie between x 0 and 800 um and y 600 and 1,200 um, beside
-the input SRAMs on the west edge, and many hold only nets of this tree
-(``clknet_core_gate_*``, ``clknet_core_trunk_*``) on gcells of zero capacity. Trunk t2, the
+the input SRAMs on the west edge. 429 of the 502 have no capacity at all, 98 carry nets of
+this tree (``clknet_core_gate_*``, ``clknet_core_trunk_*``) and 64 carry only such nets. Trunk t2, the
 same tree on flow7's placement of the frozen RTL with the old wire values, routed with no
 overflow. The cause has not been traced further: the new RTL's placement and the new wire
 values both differ from t2, and the congestion map was not read beyond the report.
