@@ -222,5 +222,11 @@ Of the 502 congested gcells, 472 lie between x 0 and 800 um and y 600 and 1,200 
 the input SRAMs on the west edge. 429 of the 502 have no capacity at all, 98 carry nets of
 this tree (``clknet_core_gate_*``, ``clknet_core_trunk_*``) and 64 carry only such nets. Trunk t2, the
 same tree on flow7's placement of the frozen RTL with the old wire values, routed with no
-overflow. The cause has not been traced further: the new RTL's placement and the new wire
-values both differ from t2, and the congestion map was not read beyond the report.
+overflow. The congested region holds the 90 um channel between ``u_input0`` (y 905 to 1,024
+um) and ``u_input1`` (y 696 to 815 um), which both reach from the west edge to x 607 um. The
+tree's tap of that tile, its cluster buffers (``clkbuf_core_tap32_1`` to ``_6``) and its SRAM
+branch buffer all sit inside the channel, at y 861 to 888 um, beside the input registers that
+the floorplan puts there. The cause has not been traced further: the new RTL's placement and
+the new wire values both differ from t2, t2's tap positions were not compared, and the
+congestion map was read only as the report's list of gcells. Keeping taps out of macro
+channels is the first change to try.
