@@ -226,7 +226,8 @@ overflow. The congested region holds the 90 um channel between ``u_input0`` (y 9
 um) and ``u_input1`` (y 696 to 815 um), which both reach from the west edge to x 607 um. The
 tree's tap of that tile, its cluster buffers (``clkbuf_core_tap32_1`` to ``_6``) and its SRAM
 branch buffer all sit inside the channel, at y 861 to 888 um, beside the input registers that
-the floorplan puts there. The cause has not been traced further: the new RTL's placement and
-the new wire values both differ from t2, t2's tap positions were not compared, and the
-congestion map was read only as the report's list of gcells. Keeping taps out of macro
-channels is the first change to try.
+the floorplan puts there. T2's tree has clock buffers in the same channel too: the region
+from x 0 to 800 um and y 600 to 1,200 um holds 479 of t2's clock cells among 9,232 cells, and
+579 of flow8's among 9,500. So the channel's clock buffers alone do not explain the overflow.
+The cause has not been traced further: the new RTL's placement and the new wire values both
+differ from t2, and the congestion map was read only as the report's list of gcells.
