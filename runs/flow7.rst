@@ -126,5 +126,10 @@ recursion loops with sign-off's extraction:
 Release run
 -----------
 
-``signoff run signoff/fec_decoder.toml --release`` was started on the same block at 03:00,
-with 4 threads and its own output folder. It had not ended when this record was written.
+``signoff run signoff/fec_decoder.toml --release`` ran on the same block from 03:00 to 04:05,
+with 4 threads and its own output folder, beside the own checks and a CI run:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fec_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults

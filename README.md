@@ -4,7 +4,7 @@
 
 ![Routed layout of flow7, the block of release 1.0](runs/route_flow7.png)
 
-Release 1.0 of the block is signed off. Flow7, `make signoff` from a clean clone with 8 threads, gave SIGNOFF PASS for `fec_decoder` (29 checks pass, none open) and the project's own checks passed on its final block. The figures in this README come from that run unless a row names another (`runs/flow7.rst`). Flow7 started from commit 41add64 and was brought to commit c54fecf once its second ECO round was judged; no stamped input of the flow differs between them or from the release commit, which adds only documents and records (`doc/release.rst`). The pending list is empty.
+Release 1.0 of the block is signed off. Flow7, `make signoff` from a clean clone with 8 threads, gave SIGNOFF PASS for `fec_decoder` (29 checks pass, none open) and the project's own checks passed on its final block. `signoff run --release` on the same block also gave SIGNOFF PASS (30 checks pass). The figures in this README come from that run unless a row names another (`runs/flow7.rst`). Flow7 started from commit 41add64 and was brought to commit c54fecf once its second ECO round was judged; no stamped input of the flow differs between them or from the release commit, which adds only documents and records (`doc/release.rst`). The pending list is empty.
 
 The RTL is frozen (commit 545956d) and passes its testbench bit-exact on every code with both throughput goals met. The outline is fixed at 2235.84 x 1719.90 um. The block's clock tree is the flow's stock tree: clk_core arrives at 4.14 ns on average at the slow corner, with a spread of 0.81 ns. That meets sign-off's clock checks but not the later aim of at most 2.5 ns and 0.35 ns, which the own trunk and the one-gate RTL address after the release.
 
