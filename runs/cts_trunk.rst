@@ -231,3 +231,21 @@ from x 0 to 800 um and y 600 to 1,200 um holds 479 of t2's clock cells among 9,2
 579 of flow8's among 9,500. So the channel's clock buffers alone do not explain the overflow.
 The cause has not been traced further: the new RTL's placement and the new wire values both
 differ from t2, and the congestion map was read only as the report's list of gcells.
+
+Flow9 repeated flow8 from a clean clone of commit 0d08490 (which adds the Metal4 north pins to
+flow8's commit) with ``flow/parasitics.tcl`` of 41add64, the single 1.12 scale, in place of
+the per-layer values, at 6 threads. Its tree arrived at 2.038 / 2.422 / 2.714 ns at slow
+(0.675 ns over all pins), the tree stage's repair ended at -0.057 ns of setup and +0.048 ns
+of hold, and global route stopped again:
+
+.. code-block:: text
+
+   Metal2          279023        154041           55.21%             0 /  1 / 260
+   Metal4          698478        176463           25.26%             0 /  1 / 353
+   Total          2340579        892438           38.13%             5 /  2 / 750
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Its 734 congested gcells lie in the same region beside the input SRAMs, 710 of them with no
+capacity. The per-layer wire values are therefore not the cause. What flow8 and flow9 share
+against t2, which routed, is the one-gate RTL with its replicated registers, so its placement
+around the input SRAMs' channel is where the next session starts.
