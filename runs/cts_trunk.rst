@@ -232,7 +232,7 @@ from x 0 to 800 um and y 600 to 1,200 um holds 479 of t2's clock cells among 9,2
 The cause has not been traced further: the new RTL's placement and the new wire values both
 differ from t2, and the congestion map was read only as the report's list of gcells.
 
-Flow9 repeated flow8 from a clean clone of commit 0d08490 (which adds the Metal4 north pins to
+Flow9 repeated flow8 from a clean clone of commit 03cb404 (which adds the Metal4 north pins to
 flow8's commit) with ``flow/parasitics.tcl`` of 41add64, the single 1.12 scale, in place of
 the per-layer values, at 6 threads. Its tree arrived at 2.038 / 2.422 / 2.714 ns at slow
 (0.675 ns over all pins), the tree stage's repair ended at -0.057 ns of setup and +0.048 ns
