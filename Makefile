@@ -58,7 +58,7 @@ endef
 SYNTH_INPUTS = $(VERILOG_FILES) flow/synthesis.tcl flow/parasitics.tcl
 FLOORPLAN_INPUTS = constraints/fec_decoder.sdc flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl \
   flow/tracks.tcl flow/setup.tcl
-PLACE_INPUTS = flow/global_place.tcl flow/scan_chains.tcl flow/ties.tcl
+PLACE_INPUTS = flow/input_channel.tcl flow/global_place.tcl flow/scan_chains.tcl flow/ties.tcl
 REPAIR_INPUTS = flow/placement.tcl
 CTS_INPUTS = flow/clock_trunk.tcl flow/clock_tree.tcl
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(VERILOG_FILES),design memories corners synthesis))

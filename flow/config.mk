@@ -57,6 +57,9 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# the input channel's density at global placement, in percent
+export INPUT_CHANNEL_DENSITY = 30
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/input_channel.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placement.tcl
 export PLACE_REPAIR ?= 1
@@ -76,7 +79,9 @@ export CTS_ARGS = -clk_nets clk_apb -sink_clustering_enable -sink_clustering_siz
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# 0.1 ns covers the near-critical endpoints that the fitted wire values read better than
+# sign-off's extraction (runs/rc_calibration.rst, Repair margins)
+export SETUP_SLACK_MARGIN = 0.1
 
 # routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
