@@ -344,7 +344,11 @@ smallest at the fit limit, where the north gap gives about 2.2 um per pin.
 The input banks face each other across a 90 um channel that holds the input registers and the
 input side of ``memory_mux``. Every data, mask and BIST pin of both banks lies along this
 channel, and their nets leave it at its east end. A 60 um channel overflowed there in global
-routing (route1), so the channel was widened before RTL freeze. The symbol pins lie on the west edge below them. The LDPC lanes
+routing (route1), so the channel was widened before RTL freeze. Global placement sees a
+partial blockage over the channel (30% density, ``flow/input_channel.tcl``), which is removed
+before legalization: filled to the core's density, the channel held logic whose nets left it
+to the north and south, and global routing sent them across the banks, where no layer runs
+upright (flow8, flow9). The symbol pins lie on the west edge below them. The LDPC lanes
 are bit-sliced along the pin edge of the posterior banks, with the rotators at the centre of the
 south row. The turbo SISO lies in the north centre below ``u_check2`` and the north gap, and
 its three recursion units are placed as compact clusters. Each memory multiplexer sits at the
