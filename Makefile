@@ -17,10 +17,10 @@ RESULTS := $(WORK)/results/ihp-sg13g2/fec_decoder/base
 REPORTS := $(WORK)/reports/ihp-sg13g2/fec_decoder/base
 LOGS := $(WORK)/logs/ihp-sg13g2/fec_decoder/base
 STAMPS := $(WORK)/stamps
-# the final block: the routed block after the second ECO round (stage eco)
-FINAL := $(WORK)/results/ihp-sg13g2/fec_decoder/eco2
-FINAL_LOGS := $(WORK)/logs/ihp-sg13g2/fec_decoder/eco2
-FINAL_REPORTS := $(WORK)/reports/ihp-sg13g2/fec_decoder/eco2
+# the final block: the routed block after the third ECO round (stage eco)
+FINAL := $(WORK)/results/ihp-sg13g2/fec_decoder/eco3
+FINAL_LOGS := $(WORK)/logs/ihp-sg13g2/fec_decoder/eco3
+FINAL_REPORTS := $(WORK)/reports/ihp-sg13g2/fec_decoder/eco3
 # the ECO round's margins below sign-off's clock slew limit and above zero setup slack (ns)
 ECO_CLOCK_SLEW_MARGIN ?= 0.015
 # The round's timer estimates the nets that it changes, where sign-off reads routed wires;
@@ -118,11 +118,13 @@ $(STAMPS)/gds.done: $(STAMPS)/route.done
 	$(ORFS) do-gds
 	touch $@
 
-# timing ECO on the routed database, in two rounds
+# timing ECO on the routed database, in three rounds
 # Each round starts from sign-off's own extraction of the block before it (parasitics, with
 # slack, electrical and clocks, which record that block's state), and writes a flow variant:
-# eco from the routed block (base), eco2 from eco. A single round on flow4 left 5 setup
-# endpoints and 8 capacitance pins: nets that a round changes are estimated, not extracted.
+# eco from the routed block (base), eco2 from eco, eco3 from eco2. A single round on flow4
+# left 5 setup endpoints and 8 capacitance pins, and flow10's second round sped up an SRAM
+# data input to mend its slew, which its timer read as +0.05 ns of hold and sign-off as
+# -0.03 ns: nets that a round changes are estimated, not extracted.
 # OpenROAD reads a script as it runs it, so each round runs a copy of the ECO scripts.
 # $(1) round's variant, $(2) the variant before it, $(3) the stamp before it
 define eco_round
@@ -150,8 +152,9 @@ $(STAMPS)/$(1).done: $(STAMPS)/$(1)_signoff.done $(STAMPS)/eco.sha
 endef
 $(eval $(call eco_round,eco,base,$(STAMPS)/gds.done))
 $(eval $(call eco_round,eco2,eco,$(STAMPS)/eco.done))
+$(eval $(call eco_round,eco3,eco2,$(STAMPS)/eco2.done))
 
-eco: $(STAMPS)/eco2.done
+eco: $(STAMPS)/eco3.done
 
 # checks
 ci-flow: $(STAMPS)/legal.done
@@ -173,7 +176,7 @@ loop-report: $(STAMPS)/place.done
 # sign-off and the project's own checks on the routed block
 # Every step runs even when one before it fails, so that one pass shows every miss.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
-signoff: $(STAMPS)/eco2.done
+signoff: $(STAMPS)/eco3.done
 	@status=0; \
 	signoff run signoff/fec_decoder.toml -D build=$(BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(WORK)/signoff || status=1; \
 	for check in views scan-shift reset-x targets; do \
@@ -181,10 +184,10 @@ signoff: $(STAMPS)/eco2.done
 	done; \
 	exit $$status
 
-scan-shift: $(STAMPS)/eco2.done
+scan-shift: $(STAMPS)/eco3.done
 	SCAN_DIR=$(WORK)/scan_shift tb/scan/run_scan.sh $(FINAL)/6_final.v $(REPORTS)/scan_chains.txt
 
-reset-x: $(STAMPS)/eco2.done
+reset-x: $(STAMPS)/eco3.done
 	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh $(FINAL)/6_final.v
 
 # equivalence proofs of the mutants that the bench leaves alive, outside make signoff
@@ -192,14 +195,14 @@ reset-x: $(STAMPS)/eco2.done
 proofs:
 	PROOF_DIR=$(WORK)/proofs sh tb/formal/run_proofs.sh
 
-targets: $(STAMPS)/eco2.done
+targets: $(STAMPS)/eco3.done
 	ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef START_ODB=$(RESULTS)/3_1_place_gp_skip_io.odb \
 	  $(OPENROAD) scripts/measure_targets.tcl \
 	  -log $(FINAL_LOGS)/measure_targets.log < /dev/null
 
 # The project's own checks on planted faults: each must fail, so each of these passes only
 # when its check caught the fault.
-bad-inputs: $(STAMPS)/eco2.done
+bad-inputs: $(STAMPS)/eco3.done
 	SCAN_DIR=$(WORK)/scan_shift tb/scan/run_scan.sh --bad $(FINAL)/6_final.v $(REPORTS)/scan_chains.txt
 	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh --bad $(FINAL)/6_final.v
 	PROOF_DIR=$(WORK)/proofs sh tb/formal/run_proofs.sh --bad
@@ -235,7 +238,7 @@ VIEWS := $(WORK)/views
 # which scales the kit's single set of rules by corner.
 SIGNOFF_OUT := $(WORK)/signoff
 SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
-views: $(STAMPS)/eco2.done
+views: $(STAMPS)/eco3.done
 	test -s $(SIGNOFF_OUT)/report.json || { echo "views: no sign-off run in $(SIGNOFF_OUT) (make signoff runs it)"; exit 1; }
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
@@ -302,7 +305,7 @@ picture: $(STAMPS)/place.done
 	ODB=$(RESULTS)/3_place.odb DEF=$(RESULTS)/3_place.def $(OPENROAD) scripts/picture.tcl < /dev/null
 	$(PYTHON_EXE) scripts/picture.py $(RESULTS)/3_place.def $(REPORTS)/3_place.png
 
-picture-routed: $(STAMPS)/eco2.done
+picture-routed: $(STAMPS)/eco3.done
 	$(PYTHON_EXE) scripts/picture.py $(FINAL)/6_final.def $(FINAL_REPORTS)/6_final.png 1600 routed
 
 # hooks for the testbench and the test cases

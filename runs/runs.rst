@@ -36,6 +36,10 @@ flow7      41add64 ECO round 2 +0.154    0           +0.047      0 (GRT)        
 trunk t2   79308e4 clock tree  -0.022    n/a         +0.047      n/a            none  1,540,533    2235.84 x 1719.90
 flow8      9ff694a clock tree  -0.001    n/a         +0.049      516 (GRT)      none  1,522,879    2235.84 x 1719.90
 flow9      03cb404 clock tree  -0.057    n/a         +0.048      750 (GRT)      none  1,522,879    2235.84 x 1719.90
+flow10     caab65f clock tree  -0.277    n/a         +0.050      0 (GRT)        none  1,522,879    2235.84 x 1719.90
+flow11     caab65f clock tree  +0.036    n/a         +0.050      0 (GRT)        none  1,522,879    2235.84 x 1719.90
+flow10     caab65f routed      +0.015    0           -0.035      0 (GRT)        0     1,522,879    2235.84 x 1719.90
+flow10     caab65f ECO round 1 +0.154    0           -0.046      0 (GRT)        0     1,522,879    2235.84 x 1719.90
 ========== ======= =========== ========= =========== =========== ============== ===== ============ ============================
 
 The routed row is signoff's timing with extracted parasitics (slow corner for setup, the
@@ -47,7 +51,8 @@ the overflow column gives global routing's overflow. Flow2 and flow3 carry the f
 td), :doc:`place_run1` (run1, cts1), :doc:`route1`, :doc:`cts_trials` and :doc:`flow3`
 (flow2, flow3), :doc:`flow4` (flow4, flow5), :doc:`flow6`, :doc:`flow7` (release 1.0) and
 :doc:`cts_trunk` (trunk t2, the tree stage on flow7's placement, and flow8 and flow9, the tree
-stage and global route of the one-gate RTL). The synthesis trials for sign-off's RTL comparison are in
+stage and global route of the one-gate RTL), and :doc:`flow10` (flow10, the one-gate RTL through
+``make signoff``, and flow11, its placement with the input channel at 15%). The synthesis trials for sign-off's RTL comparison are in
 :doc:`rtl_trials`, and the first hand-off views with their checks, made on flow6's ``eco3``
 and flow7's routed block, in :doc:`views_flow6`. The proofs of the mutants that sign-off's
 bench left alive are in :doc:`mutants`, and the reset check's runs on gate netlists in

@@ -2,12 +2,12 @@ include = "signoff/fec_decoder.limits.toml"
 design = "design.json"
 patience = 4
 
-# the flow's work folder, as make's BUILD, and the flow variant of the final block: eco2, the
-# routed block after the second ECO round; eco after the first; base, the routed block before
-# them
+# the flow's work folder, as make's BUILD, and the flow variant of the final block: eco3, the
+# routed block after the third ECO round; eco2 and eco after the second and first; base, the
+# routed block before them
 [vars]
 build = "build/flow"
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "$build/results/ihp-sg13g2/fec_decoder/base/1_2_yosys.v"
