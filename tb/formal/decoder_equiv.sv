@@ -58,7 +58,6 @@ module decoder_equiv (
   `CLEAN u_clean (
     .clk          (clk),
     .rst_n        (rst_n),
-    .scan_en      (1'b0),
     .start        (start),
     .start_code   (start_code),
     .start_iter   (start_iter),
@@ -110,7 +109,6 @@ module decoder_equiv (
   `MUTANT u_mutant (
     .clk          (clk),
     .rst_n        (rst_n),
-    .scan_en      (1'b0),
     .start        (start),
     .start_code   (start_code),
     .start_iter   (start_iter),

@@ -1,32 +1,24 @@
 import re
 import sys
 
-# Each mutant is a text edit of one RTL file, with the modules on the way down from the
-# proof's top renamed, so that the clean and the mutated design can be read side by side.
+# Each mutant is a text edit of one RTL file (a planted fault may change a second one), with
+# the modules on the way down from the proof's top renamed, so that the clean and the mutated
+# design can be read side by side.
 # The lemmas list the registers, by path below the decoder, that the mutant may change; every
 # other register is asserted equal in both copies.
 MUTANTS = {
-    "lane_enable": {
-        "site": "ldpc_decoder.sv:369, lane_enable stuck at 1",
-        "edits": [("ldpc_decoder.sv",
-                   "assign lane_enable = state == DECODE;",
-                   "assign lane_enable = 1'b1;")],
-        "renames": ["ldpc_decoder"],
-        "harness": "ldpc_decoder",
-        "lemmas": [r"^g_lane\["],
-    },
     "codec_sign": {
         "site": "check_codec.sv:41, reduce_or of the 2'd2 item stuck at 1 for lane 0 old_signs",
         "edits": [("check_codec.sv",
-                   "          old_signs[l][4:0] = field_in[l][14:10];\n",
-                   "          old_signs[l][4:0] = field_in[l][14:10];\n"
-                   "          if (l == 0) old_signs[l][5] = field_in[l][15];\n")],
+                   "          old_upper_signs[l][17:5] = field_in[l][12:0];\n        end\n      endcase\n",
+                   "          old_upper_signs[l][17:5] = field_in[l][12:0];\n        end\n      endcase\n"
+                   "      if (l == 0) old_signs[l][5] = field_in[l][15];\n")],
         "renames": ["ldpc_decoder", "check_codec"],
         "harness": "ldpc_decoder",
         "lemmas": [r"^g_lane\[0\]\.u_lane\.saved_signs$"],
     },
     "backward_step": {
-        "site": "turbo_schedule.sv:676, bit 0 of the constant in backward_length - 5'd1 inverted",
+        "site": "turbo_schedule.sv:739, bit 0 of the constant in backward_length - 5'd1 inverted",
         "edits": [("turbo_schedule.sv",
                    "assign backward_step = backward_index != backward_length - 5'd1;",
                    "assign backward_step = backward_index != backward_length - 5'd0;")],
@@ -35,7 +27,7 @@ MUTANTS = {
         "lemmas": [r"^u_siso\.backward_acs$", r"^u_siso\.backward_metric$"],
     },
     "ldpc_rate": {
-        "site": "ldpc_decoder.sv:198, start stuck at 1 for rate",
+        "site": "ldpc_decoder.sv:199, start stuck at 1 for rate",
         "edits": [("ldpc_decoder.sv",
                    "        IDLE: begin\n          if (start) begin\n            state <= COPY;\n"
                    "            rate <= start_code;\n",
@@ -46,7 +38,7 @@ MUTANTS = {
         "lemmas": [r"^rate$", r"^u_copy\.land_quarter$"],
     },
     "row_reader": {
-        "site": "turbo_schedule.sv:771, !hard stuck at 1 in row_reader_begin",
+        "site": "turbo_schedule.sv:834, !hard stuck at 1 in row_reader_begin",
         "edits": [("turbo_schedule.sv",
                    "&& !row_prefetched && !hard\n",
                    "&& !row_prefetched\n")],
@@ -54,6 +46,17 @@ MUTANTS = {
         "harness": "turbo_decoder",
         "not_run": "its two extra reads raise chk_ce, which the harness judges; a proof needs an "
                    "SRAM model in each copy",
+    },
+    "backward_branch": {
+        "site": "turbo_siso.sv:251, backward_enable && backward_read stuck at 1 for backward_branch",
+        "edits": [("turbo_siso.sv",
+                   "    if (backward_enable && backward_read) begin\n"
+                   "      backward_branch <= backward_branch_next;\n",
+                   "    backward_branch <= backward_branch_next;\n"
+                   "    if (backward_enable && backward_read) begin\n")],
+        "renames": ["turbo_decoder", "turbo_siso"],
+        "harness": "turbo_decoder",
+        "lemmas": [r"^u_siso\.backward_branch$"],
     },
     "start_code": {
         "site": "decoder_control.sv:102, dispatch inverted for start_code",
@@ -75,12 +78,27 @@ MUTANTS = {
         "bad": True,
     },
     "can_start_bad": {
-        "site": "ldpc_decoder.sv:228, can_start also in COPY",
+        "site": "ldpc_decoder.sv:231, can_start also in COPY",
         "edits": [("ldpc_decoder.sv",
                    "assign can_start = state == IDLE;",
                    "assign can_start = (state == IDLE) | (state == COPY);")],
         "renames": ["ldpc_decoder"],
         "harness": "ldpc_decoder",
+        "bad": True,
+    },
+    "backward_branch_bad": {
+        "site": "turbo_schedule.sv:158, can_start also under start, beside the backward_branch mutant",
+        "edits": [("turbo_siso.sv",
+                   "    if (backward_enable && backward_read) begin\n"
+                   "      backward_branch <= backward_branch_next;\n",
+                   "    backward_branch <= backward_branch_next;\n"
+                   "    if (backward_enable && backward_read) begin\n"),
+                  ("turbo_schedule.sv",
+                   "assign can_start = !busy;",
+                   "assign can_start = !busy || start;")],
+        "renames": ["turbo_decoder", "turbo_siso", "turbo_schedule"],
+        "harness": "turbo_decoder",
+        "lemmas": [r"^u_siso\.backward_branch$"],
         "bad": True,
     },
 }

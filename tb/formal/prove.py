@@ -33,7 +33,7 @@ else:
     sources = packages + units + mutated + ["tb/formal/decoder_equiv.sv"]
     defines = "-DCLEAN=%s -DMUTANT=%s_mutant" % (harness, harness)
 elaborated = folder + "/elaborated.il"
-script = ("read_verilog -lib tb/unit/sg13g2_slgcp_1.v; read_slang --top %s %s %s; "
+script = ("read_slang --top %s %s %s; "
           "hierarchy -top %s; proc; flatten; memory_collect; memory_map; opt_clean; "
           "write_rtlil %s" % (top, defines, " ".join(os.path.abspath(source) for source in sources),
                               top, elaborated))
@@ -44,12 +44,11 @@ if result.returncode != 0:
     sys.exit(2)
 
 model = elaborated
-if harness != "start_code":
-    model = folder + "/ungated.il"
-    result = subprocess.run([sys.executable, os.path.dirname(__file__) + "/ungate.py", elaborated, model])
-    if result.returncode != 0:
-        print("%s: ERROR, clock gates not converted" % name)
-        sys.exit(2)
+result = subprocess.run([sys.executable, os.path.dirname(__file__) + "/one_clock.py", elaborated],
+                        stdout=open(folder + "/one_clock.txt", "w"), stderr=subprocess.STDOUT)
+if result.returncode != 0:
+    print("%s: ERROR, %s" % (name, open(folder + "/one_clock.txt").read().strip()))
+    sys.exit(2)
 if "lemmas" in mutant:
     strengthened = folder + "/lemmas.il"
     result = subprocess.run([sys.executable, os.path.dirname(__file__) + "/lemmas.py", model,
