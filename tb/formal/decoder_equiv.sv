@@ -14,6 +14,17 @@ module decoder_equiv (
   input  logic [63:0] chk0_rdata,
   input  logic [63:0] chk1_rdata,
   input  logic [31:0] chk2_rdata,
+`ifdef OWN_READS
+  input  logic [63:0] clean_chk0_word,
+  input  logic [63:0] mutant_chk0_word,
+  input  logic other_chk0_read,
+  input  logic [63:0] clean_chk1_word,
+  input  logic [63:0] mutant_chk1_word,
+  input  logic other_chk1_read,
+  input  logic [31:0] clean_chk2_word,
+  input  logic [31:0] mutant_chk2_word,
+  input  logic other_chk2_read,
+`endif
   input  logic hd_ready
 );
 
@@ -55,6 +66,13 @@ module decoder_equiv (
   decoder_outputs_t clean;
   decoder_outputs_t mutant;
 
+  logic [63:0] clean_chk0_rdata;
+  logic [63:0] clean_chk1_rdata;
+  logic [31:0] clean_chk2_rdata;
+  logic [63:0] mutant_chk0_rdata;
+  logic [63:0] mutant_chk1_rdata;
+  logic [31:0] mutant_chk2_rdata;
+
   `CLEAN u_clean (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -87,17 +105,17 @@ module decoder_equiv (
     .chk0_we      (clean.chk0_we),
     .chk0_addr    (clean.chk0_addr),
     .chk0_wdata   (clean.chk0_wdata),
-    .chk0_rdata   (chk0_rdata),
+    .chk0_rdata   (clean_chk0_rdata),
     .chk1_ce      (clean.chk1_ce),
     .chk1_we      (clean.chk1_we),
     .chk1_addr    (clean.chk1_addr),
     .chk1_wdata   (clean.chk1_wdata),
-    .chk1_rdata   (chk1_rdata),
+    .chk1_rdata   (clean_chk1_rdata),
     .chk2_ce      (clean.chk2_ce),
     .chk2_we      (clean.chk2_we),
     .chk2_addr    (clean.chk2_addr),
     .chk2_wdata   (clean.chk2_wdata),
-    .chk2_rdata   (chk2_rdata),
+    .chk2_rdata   (clean_chk2_rdata),
     .hd_valid     (clean.hd_valid),
     .hd_ready     (hd_ready),
     .hd_wide      (clean.hd_wide),
@@ -138,17 +156,17 @@ module decoder_equiv (
     .chk0_we      (mutant.chk0_we),
     .chk0_addr    (mutant.chk0_addr),
     .chk0_wdata   (mutant.chk0_wdata),
-    .chk0_rdata   (chk0_rdata),
+    .chk0_rdata   (mutant_chk0_rdata),
     .chk1_ce      (mutant.chk1_ce),
     .chk1_we      (mutant.chk1_we),
     .chk1_addr    (mutant.chk1_addr),
     .chk1_wdata   (mutant.chk1_wdata),
-    .chk1_rdata   (chk1_rdata),
+    .chk1_rdata   (mutant_chk1_rdata),
     .chk2_ce      (mutant.chk2_ce),
     .chk2_we      (mutant.chk2_we),
     .chk2_addr    (mutant.chk2_addr),
     .chk2_wdata   (mutant.chk2_wdata),
-    .chk2_rdata   (chk2_rdata),
+    .chk2_rdata   (mutant_chk2_rdata),
     .hd_valid     (mutant.hd_valid),
     .hd_ready     (hd_ready),
     .hd_wide      (mutant.hd_wide),
@@ -156,6 +174,71 @@ module decoder_equiv (
     .hd_last      (mutant.hd_last),
     .hd_status    (mutant.hd_status)
   );
+  // Where a mutant only adds reads, each copy of the check memories gets its own read data,
+  // and only their writes are compared.
+`ifdef OWN_READS
+  read_model #(
+    .WIDTH (64)
+  ) u_chk0_reads (
+    .clk          (clk),
+    .clean_ce     (clean.chk0_ce),
+    .clean_we     (clean.chk0_we),
+    .clean_addr   (clean.chk0_addr),
+    .mutant_ce    (mutant.chk0_ce),
+    .mutant_we    (mutant.chk0_we),
+    .mutant_addr  (mutant.chk0_addr),
+    .other_read   (other_chk0_read),
+    .shared_word  (chk0_rdata),
+    .clean_word   (clean_chk0_word),
+    .mutant_word  (mutant_chk0_word),
+    .clean_rdata  (clean_chk0_rdata),
+    .mutant_rdata (mutant_chk0_rdata)
+  );
+
+  read_model #(
+    .WIDTH (64)
+  ) u_chk1_reads (
+    .clk          (clk),
+    .clean_ce     (clean.chk1_ce),
+    .clean_we     (clean.chk1_we),
+    .clean_addr   (clean.chk1_addr),
+    .mutant_ce    (mutant.chk1_ce),
+    .mutant_we    (mutant.chk1_we),
+    .mutant_addr  (mutant.chk1_addr),
+    .other_read   (other_chk1_read),
+    .shared_word  (chk1_rdata),
+    .clean_word   (clean_chk1_word),
+    .mutant_word  (mutant_chk1_word),
+    .clean_rdata  (clean_chk1_rdata),
+    .mutant_rdata (mutant_chk1_rdata)
+  );
+
+  read_model #(
+    .WIDTH (32)
+  ) u_chk2_reads (
+    .clk          (clk),
+    .clean_ce     (clean.chk2_ce),
+    .clean_we     (clean.chk2_we),
+    .clean_addr   (clean.chk2_addr),
+    .mutant_ce    (mutant.chk2_ce),
+    .mutant_we    (mutant.chk2_we),
+    .mutant_addr  (mutant.chk2_addr),
+    .other_read   (other_chk2_read),
+    .shared_word  (chk2_rdata),
+    .clean_word   (clean_chk2_word),
+    .mutant_word  (mutant_chk2_word),
+    .clean_rdata  (clean_chk2_rdata),
+    .mutant_rdata (mutant_chk2_rdata)
+  );
+`else
+  assign clean_chk0_rdata = chk0_rdata;
+  assign clean_chk1_rdata = chk1_rdata;
+  assign clean_chk2_rdata = chk2_rdata;
+  assign mutant_chk0_rdata = chk0_rdata;
+  assign mutant_chk1_rdata = chk1_rdata;
+  assign mutant_chk2_rdata = chk2_rdata;
+`endif
+
   // reset in the first cycle
   logic started = 1'b0;
 
@@ -229,6 +312,45 @@ module decoder_equiv (
       compared_clean.chk2_wdata = '0;
       compared_mutant.chk2_wdata = '0;
     end
+`ifdef OWN_READS
+    // check memories: writes alone
+    if (!(clean.chk0_ce && clean.chk0_we)) begin
+      compared_clean.chk0_ce = '0;
+      compared_clean.chk0_we = '0;
+      compared_clean.chk0_addr = '0;
+      compared_clean.chk0_wdata = '0;
+    end
+    if (!(mutant.chk0_ce && mutant.chk0_we)) begin
+      compared_mutant.chk0_ce = '0;
+      compared_mutant.chk0_we = '0;
+      compared_mutant.chk0_addr = '0;
+      compared_mutant.chk0_wdata = '0;
+    end
+    if (!(clean.chk1_ce && clean.chk1_we)) begin
+      compared_clean.chk1_ce = '0;
+      compared_clean.chk1_we = '0;
+      compared_clean.chk1_addr = '0;
+      compared_clean.chk1_wdata = '0;
+    end
+    if (!(mutant.chk1_ce && mutant.chk1_we)) begin
+      compared_mutant.chk1_ce = '0;
+      compared_mutant.chk1_we = '0;
+      compared_mutant.chk1_addr = '0;
+      compared_mutant.chk1_wdata = '0;
+    end
+    if (!(clean.chk2_ce && clean.chk2_we)) begin
+      compared_clean.chk2_ce = '0;
+      compared_clean.chk2_we = '0;
+      compared_clean.chk2_addr = '0;
+      compared_clean.chk2_wdata = '0;
+    end
+    if (!(mutant.chk2_ce && mutant.chk2_we)) begin
+      compared_mutant.chk2_ce = '0;
+      compared_mutant.chk2_we = '0;
+      compared_mutant.chk2_addr = '0;
+      compared_mutant.chk2_wdata = '0;
+    end
+`endif
     if (!started) begin
       assume (!rst_n);
     end else begin

@@ -3,7 +3,8 @@ import sys
 
 # Each mutant is a text edit of one RTL file (a planted fault may change a second one), with
 # the modules on the way down from the proof's top renamed, so that the clean and the mutated
-# design can be read side by side.
+# design can be read side by side. With own_reads each copy gets its own read data from the
+# check memories, and only their writes are compared.
 # The lemmas list the registers, by path below the decoder, that the mutant may change; every
 # other register is asserted equal in both copies.
 MUTANTS = {
@@ -44,8 +45,8 @@ MUTANTS = {
                    "&& !row_prefetched\n")],
         "renames": ["turbo_decoder", "turbo_schedule"],
         "harness": "turbo_decoder",
-        "not_run": "its two extra reads raise chk_ce, which the harness judges; a proof needs an "
-                   "SRAM model in each copy",
+        "own_reads": True,
+        "lemmas": [r"^u_schedule\.row_", r"chk\d?_(ce|addr)$"],
     },
     "backward_branch": {
         "site": "turbo_siso.sv:251, backward_enable && backward_read stuck at 1 for backward_branch",
@@ -99,6 +100,20 @@ MUTANTS = {
         "renames": ["turbo_decoder", "turbo_siso", "turbo_schedule"],
         "harness": "turbo_decoder",
         "lemmas": [r"^u_siso\.backward_branch$"],
+        "bad": True,
+    },
+    "row_reader_bad": {
+        "site": "turbo_decoder.sv:322, chk2_we tied low, beside the row_reader mutant",
+        "edits": [("turbo_schedule.sv",
+                   "&& !row_prefetched && !hard\n",
+                   "&& !row_prefetched\n"),
+                  ("turbo_decoder.sv",
+                   "assign chk2_we = chk_we;",
+                   "assign chk2_we = 1'b0;")],
+        "renames": ["turbo_decoder", "turbo_schedule"],
+        "harness": "turbo_decoder",
+        "own_reads": True,
+        "lemmas": [r"^u_schedule\.row_", r"chk\d?_(ce|addr)$"],
         "bad": True,
     },
 }

@@ -16,9 +16,6 @@ for old in glob.glob(folder + "/*_mutant.sv"):
     os.remove(old)
 
 print("%s: %s" % (name, mutant["site"]))
-if "not_run" in mutant:
-    print("%s: NOT RUN, %s" % (name, mutant["not_run"]))
-    sys.exit(2)
 mutated = mutate(name, "rtl", folder)
 
 # design under proof, flattened, with memories as registers
@@ -30,8 +27,10 @@ if harness == "start_code":
     defines = ""
 else:
     top = "decoder_equiv"
-    sources = packages + units + mutated + ["tb/formal/decoder_equiv.sv"]
+    sources = packages + units + mutated + ["tb/formal/read_model.sv", "tb/formal/decoder_equiv.sv"]
     defines = "-DCLEAN=%s -DMUTANT=%s_mutant" % (harness, harness)
+    if mutant.get("own_reads"):
+        defines += " -DOWN_READS"
 elaborated = folder + "/elaborated.il"
 script = ("read_slang --top %s %s %s; "
           "hierarchy -top %s; proc; flatten; memory_collect; memory_map; opt_clean; "

@@ -8,7 +8,7 @@ mkdir -p "$work"
 # planted faults: each proof harness must give a counterexample on its own
 if [ "$1" = "--bad" ]; then
   missed=0
-  for name in start_code_bad can_start_bad backward_branch_bad; do
+  for name in start_code_bad can_start_bad backward_branch_bad row_reader_bad; do
     "$python" tb/formal/prove.py $name "$work" "$seconds" | tee "$work/$name.txt"
     grep -q ': COUNTEREXAMPLE' "$work/$name.txt" || missed=1
   done
