@@ -36,7 +36,9 @@ MUTANTS = {
                    "            state <= COPY;\n")],
         "renames": ["ldpc_decoder"],
         "harness": "ldpc_decoder",
-        "lemmas": [r"^rate$", r"^u_copy\.land_quarter$"],
+        "lemmas": [r"^rate$", r"^u_copy\.land_quarter$",
+                   r"^u_schedule\.(lookup_entry|read_bank|read_address|read_rotation)$",
+                   r"^u_output\.pipe_bank", r"^tokens"],
     },
     "row_reader": {
         "site": "turbo_schedule.sv:834, !hard stuck at 1 in row_reader_begin",
@@ -46,7 +48,8 @@ MUTANTS = {
         "renames": ["turbo_decoder", "turbo_schedule"],
         "harness": "turbo_decoder",
         "own_reads": True,
-        "lemmas": [r"^u_schedule\.row_", r"chk\d?_(ce|addr)$"],
+        "lemmas": [r"^u_schedule\.row_(reader|prefetched|ready|requested|read_next|pipe_valid|pipe_entry|data)",
+                   r"chk\d?_(ce|addr)$"],
     },
     "backward_branch": {
         "site": "turbo_siso.sv:251, backward_enable && backward_read stuck at 1 for backward_branch",
@@ -113,7 +116,8 @@ MUTANTS = {
         "renames": ["turbo_decoder", "turbo_schedule"],
         "harness": "turbo_decoder",
         "own_reads": True,
-        "lemmas": [r"^u_schedule\.row_", r"chk\d?_(ce|addr)$"],
+        "lemmas": [r"^u_schedule\.row_(reader|prefetched|ready|requested|read_next|pipe_valid|pipe_entry|data)",
+                   r"chk\d?_(ce|addr)$"],
         "bad": True,
     },
 }
