@@ -38,7 +38,7 @@ MUTANTS = {
         "harness": "ldpc_decoder",
         "lemmas": [r"^rate$", r"^u_copy\.land_quarter$",
                    r"^u_schedule\.(lookup_entry|read_bank|read_address|read_rotation)$",
-                   r"^u_output\.pipe_bank", r"^tokens"],
+                   r"^u_output\.pipe_bank", r"^tokens", r"^lane_posteriors$"],
     },
     "row_reader": {
         "site": "turbo_schedule.sv:834, !hard stuck at 1 in row_reader_begin",
