@@ -88,8 +88,9 @@ Mutant     Registers excepted from the lemma
 2          lane 0's ``saved_signs``
 27         ``backward_acs`` and ``backward_metric`` of the SISO
 99         ``rate``, the copy unit's ``land_quarter``, the schedule's ``lookup_entry``,
-           ``read_bank``, ``read_address`` and ``read_rotation``, the 25 pipeline tokens and
-           the output unit's ``pipe_bank``, which all load from ``rate`` in every cycle
+           ``read_bank``, ``read_address`` and ``read_rotation``, the 25 pipeline tokens, the
+           output unit's ``pipe_bank`` and the rotator's output register ``lane_posteriors``,
+           which load in every cycle from ``rate`` or from tokens that it shapes
 100        the schedule's row reader and row buffer registers, ``chk_ce`` and ``chk_addr``
 107        none (no lemma)
 108        ``backward_branch``
@@ -99,16 +100,77 @@ Planted faults
 --------------
 
 Each harness was seen to fail on a planted fault (``tb/formal/run_proofs.sh --bad``, which
-``make bad-inputs`` runs), at the commit and with the settings of the proofs below. The faults
+``make bad-inputs`` runs), at commit 9013922 with the settings of the proofs below. The faults
 of the turbo harnesses carry their mutant's edit and lemma, so the harness is the one that the
 mutant's proof uses.
 
-PLANTED
+================================================================ =====================================
+Planted fault                                                    Result
+================================================================ =====================================
+``start_code`` loaded on turbo dispatches alone                  counterexample at step 178, 23 s
+LDPC ``can_start`` also high in COPY                             counterexample at step 2, 100 s
+turbo ``can_start`` also high under ``start``, with mutant 108   counterexample at step 2, 204 s
+``chk2_we`` tied low, with mutant 100 (own read data)            counterexample at step 11, 205 s
+================================================================ =====================================
 
 Outcome
 -------
 
-OUTCOME
+Each proof ran ``tb/formal/prove.py`` with a limit of 1800 s (``PROOF_SECONDS``), one thread,
+in clean clones of commit 9013922 (planted faults, mutants 107, 108 and 2) and commit 9d1b942
+(mutants 99, 100 and 27), with work folders ``/var/cache/fec_decoder/h_proofs/proofs_COMMIT``.
+The two commits differ only in the lemma of mutant 99. The limit includes sby's model build,
+which takes about two minutes for the LDPC harness and three for the turbo harness.
+
+====== ============ ===============================================================================
+Mutant Outcome      Figures
+====== ============ ===============================================================================
+107    proved       PDR proved it in 23 s
+108    undecided    timeout after 1802 s at PDR frame 11, lemma over 473 register pairs
+2      undecided    timeout after 1802 s at PDR frame 43, lemma over 474 register pairs
+99     undecided    timeout after 1802 s at PDR frame 43, lemma over 440 register pairs
+100    undecided    timeout after 1801 s at PDR frame 11, lemma over 478 register pairs, own read
+                    data of the check memories
+27     undecided    timeout after 1801 s at PDR frame 11, lemma over 487 register pairs
+====== ============ ===============================================================================
+
+The PDR frame is the depth to which the engine had shown that no trace from reset reaches a
+difference. It is a bound, not a proof, and none of the undecided proofs closed its induction.
+An undecided proof stays undecided in ``make proofs``, which fails while any of them does.
+
+The first run of mutant 99, at commit 9013922, failed its lemma at step 8 (338 s): the
+rotator's output register ``lane_posteriors`` loads in every cycle through the rotation of a
+token shaped by IDLE's ``rate``, and lane 1's posterior input followed it. Commit 9d1b942
+excepts ``lane_posteriors`` too, and the run above is the one with that lemma.
+
+Why five stay as argued
+-----------------------
+
+No directed test was added for any of the five, because each is equivalent at the ports by
+the argument in the table of survivors, and the bench sees only the ports. The proofs were
+the way open, and they did not finish.
+
+- ``check_codec`` sign bit (2). No register outside lane 0's saved signs differs within 43
+  cycles of reset. The mutant acts much later, since field bit 15 is zero in the first
+  iteration and the bit can differ only from the second one, about a thousand cycles into a
+  decode. Why the bit is never read (the upper load of the next cycle rewrites it) is a
+  property of the token pipeline that PDR did not find.
+- ``backward_step`` (27). The extra update changes the backward metrics, and the reason they
+  are harmless is the turbo schedule's window timing (the LLR unit takes beta first, and the
+  next window's init reloads it), which PDR did not find over the turbo decoder's registers.
+- ``rate`` (99). The lemma held to frame 43 with the registers that load from ``rate`` in
+  IDLE excepted. A proof has to carry the valid bits of the whole LDPC pipeline, which show
+  that those registers are never used while they differ.
+- ``row_reader`` (100). The harness with each copy's own read data builds and fails on its
+  planted fault, but the extra reads happen in the last pass, thousands of cycles after a
+  start, and the reason their data go unused (the next codeword clears the row buffer) was
+  not found by PDR.
+- ``backward_branch`` (108). The RTL loads ``backward_branch`` only with a backward read, and
+  the metric update that uses it (``backward_acs``) follows such a read. A proof needs two
+  invariants that PDR did not find within its bound: ``backward_acs`` implies equal branch
+  metrics in both copies, and ``backward_acs`` is low whenever ``backward_enable`` is. The
+  second holds because the enable falls only when a codeword's last pass ends, after the
+  packer has written its last word, so no backward read is then in flight.
 
 Frozen RTL
 ----------
