@@ -12,7 +12,7 @@ The RTL is frozen (commit 545956d) and passes its testbench bit-exact on every c
 
 Release 1.0 is the commit tagged `v1.0`; the status and targets above are its. Main has since taken four changes, none of which has been through `make signoff`:
 
-- Post-freeze RTL (specification, Changes after freeze): every register sits behind at most one clock gate, since the decoders run on `clk` with the pass and decode enables folded into the registers' own enables, and the turbo pass enables, recompute taps and LDPC lane enables are replicated for each group of registers that they drive. Bench, coverage and mutants pass on it (CI), and sign-off's rtl check passed on its floorplan netlist. A new survivor (the LDPC `kill_tag` mutant) is killed by the new `early_stop` test, and one new survivor (`backward_enable && backward_read` stuck at 1) is argued equivalent, not proved. The sby harnesses of `runs/mutants.rst` were written for the frozen RTL's survivors and have not been run on it.
+- Post-freeze RTL (specification, Changes after freeze): every register sits behind at most one clock gate, since the decoders run on `clk` with the pass and decode enables folded into the registers' own enables, and the turbo pass enables, recompute taps and LDPC lane enables are replicated for each group of registers that they drive. Bench, coverage and mutants pass on it (CI), and sign-off's rtl check passed on its floorplan netlist. A new survivor (the LDPC `kill_tag` mutant) is killed by the new `early_stop` test, and one new survivor (`backward_enable && backward_read` stuck at 1) is argued equivalent. The sby harnesses of `runs/mutants.rst` take this RTL and its six survivors: the `start_code` mutant is proved equivalent, and the other five, the new one among them, are undecided after 1800 s each (PDR frames 11 to 43), so they stay as argued.
 - An own clk_core tree (`flow/clock_trunk.tcl`, `runs/cts_trunk.rst`). On flow7's placement of the frozen RTL it arrives at 2.30 to 2.85 ns at slow at the tree stage and meets setup at global route. Flow8, the tree stage of the one-gate RTL, arrives at 2.03 to 2.66 ns, and its global route stopped with 516 overflows beside the west SRAMs, most on gcells of no capacity and a fifth with this tree's nets. Flow9, the same with the old wire values, stopped there too, so the cause lies with the one-gate RTL's placement around the input SRAMs' channel; it is not yet traced.
 - Per-layer wire resistance and capacitance fitted to sign-off's extraction of flow7's routed block (`runs/rc_calibration.rst`).
 - North pins on Metal4, as the specification places them, with the floorplan check holding each edge to its layer.
