@@ -60,7 +60,8 @@ MUTANTS = {
                    "    if (backward_enable && backward_read) begin\n")],
         "renames": ["turbo_decoder", "turbo_siso"],
         "harness": "turbo_decoder",
-        "lemmas": [r"^u_siso\.backward_branch$"],
+        "lemmas": [r"^u_siso\.backward_branch$", r"when:u_siso.backward_acs:^u_siso\.backward_branch$",
+                   "implies:u_siso.backward_acs:u_siso.backward_enable"],
     },
     "start_code": {
         "site": "decoder_control.sv:102, dispatch inverted for start_code",
@@ -102,7 +103,8 @@ MUTANTS = {
                    "assign can_start = !busy || start;")],
         "renames": ["turbo_decoder", "turbo_siso", "turbo_schedule"],
         "harness": "turbo_decoder",
-        "lemmas": [r"^u_siso\.backward_branch$"],
+        "lemmas": [r"^u_siso\.backward_branch$", r"when:u_siso.backward_acs:^u_siso\.backward_branch$",
+                   "implies:u_siso.backward_acs:u_siso.backward_enable"],
         "bad": True,
     },
     "row_reader_bad": {
