@@ -12,6 +12,13 @@ if [ "$1" = "--bad" ]; then
     "$python" tb/formal/prove.py $name "$work" "$seconds" | tee "$work/$name.txt"
     grep -q ': COUNTEREXAMPLE' "$work/$name.txt" || missed=1
   done
+
+  # one register moved to another clock
+  sed '0,/connect \\CLK \\clk$/s//connect \\CLK \\rst_n/' "$work/start_code_bad/elaborated.il" > "$work/other_clock.il"
+  if "$python" tb/formal/one_clock.py "$work/other_clock.il"; then
+    missed=1
+  fi
+
   if [ $missed = 1 ]; then
     echo "PROOFS BAD INPUT MISSED"
     exit 1
