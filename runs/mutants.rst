@@ -78,9 +78,10 @@ IDLE under ``start`` (``ldpc_decoder.sv``, lines 199 to 201). The turbo decoder 
 and leaves it unread.
 
 The register lemma (``tb/formal/lemmas.py``) asserts every register of the clean copy equal
-to its twin, except the registers that the mutant is expected to change. It only adds to what
-is proved, so a pass with it is a pass without it, and a failed lemma is reported as
-undecided with the signals that differ.
+to its twin, except the registers that the mutant is expected to change. An excepted register
+can still be asserted equal while a signal of the clean copy is high, and one signal can be
+asserted to imply another. The lemma only adds to what is proved, so a pass with it is a pass
+without it, and a failed lemma is reported as undecided with the signals that differ.
 
 ========== ====================================================================================
 Mutant     Registers excepted from the lemma
@@ -93,40 +94,45 @@ Mutant     Registers excepted from the lemma
            which load in every cycle from ``rate`` or from tokens that it shapes
 100        the schedule's row reader and row buffer registers, ``chk_ce`` and ``chk_addr``
 107        none (no lemma)
-108        ``backward_branch``
+108        ``backward_branch``, which is asserted equal while ``backward_acs`` is high, with
+           ``backward_acs`` asserted to imply ``backward_enable``
 ========== ====================================================================================
 
 Planted faults
 --------------
 
 Each harness was seen to fail on a planted fault (``tb/formal/run_proofs.sh --bad``, which
-``make bad-inputs`` runs), at commit 9013922 with the settings of the proofs below. The faults
+``make bad-inputs`` runs), at commit 09a5571 with the settings of the proofs below. The faults
 of the turbo harnesses carry their mutant's edit and lemma, so the harness is the one that the
-mutant's proof uses.
+mutant's proof uses. The clock check is run on the ``start_code`` harness with one register
+moved to ``rst_n``.
 
 ================================================================ =====================================
 Planted fault                                                    Result
 ================================================================ =====================================
-``start_code`` loaded on turbo dispatches alone                  counterexample at step 178, 23 s
-LDPC ``can_start`` also high in COPY                             counterexample at step 2, 100 s
-turbo ``can_start`` also high under ``start``, with mutant 108   counterexample at step 2, 204 s
-``chk2_we`` tied low, with mutant 100 (own read data)            counterexample at step 11, 205 s
+``start_code`` loaded on turbo dispatches alone                  counterexample at step 254, 43 s
+LDPC ``can_start`` also high in COPY                             counterexample at step 2, 134 s
+turbo ``can_start`` also high under ``start``, with mutant 108   counterexample at step 2, 300 s
+``chk2_we`` tied low, with mutant 100 (own read data)            counterexample at step 12, 323 s
+a register of the ``start_code`` harness clocked by ``rst_n``    ``one_clock.py`` stops on it
 ================================================================ =====================================
 
 Outcome
 -------
 
 Each proof ran ``tb/formal/prove.py`` with a limit of 1800 s (``PROOF_SECONDS``), one thread,
-in clean clones of commit 9013922 (planted faults, mutants 107, 108 and 2) and commit 9d1b942
-(mutants 99, 100 and 27), with work folders ``/var/cache/fec_decoder/h_proofs/proofs_COMMIT``.
-The two commits differ only in the lemma of mutant 99. The limit includes sby's model build,
-which takes about two minutes for the LDPC harness and three for the turbo harness.
+in clean clones of commit 9013922 (mutants 107 and 2), commit 9d1b942 (mutants 99, 100 and 27)
+and commit 148478a (mutant 108), with work folders
+``/var/cache/fec_decoder/h_proofs/proofs_COMMIT``. The commits differ only in the lemmas of
+mutants 99 and 108 and in how lemmas are written. The limit includes sby's model build, which
+takes about two minutes for the LDPC harness and three for the turbo harness.
 
 ====== ============ ===============================================================================
 Mutant Outcome      Figures
 ====== ============ ===============================================================================
 107    proved       PDR proved it in 23 s
-108    undecided    timeout after 1802 s at PDR frame 11, lemma over 473 register pairs
+108    undecided    timeout after 1802 s at PDR frame 41, lemma over 473 register pairs and the
+                    two invariants; 1 of 19 assertions proved (one 9-bit branch metric)
 2      undecided    timeout after 1802 s at PDR frame 43, lemma over 474 register pairs
 99     undecided    timeout after 1802 s at PDR frame 43, lemma over 440 register pairs
 100    undecided    timeout after 1801 s at PDR frame 11, lemma over 478 register pairs, own read
@@ -141,7 +147,11 @@ An undecided proof stays undecided in ``make proofs``, which fails while any of 
 The first run of mutant 99, at commit 9013922, failed its lemma at step 8 (338 s): the
 rotator's output register ``lane_posteriors`` loads in every cycle through the rotation of a
 token shaped by IDLE's ``rate``, and lane 1's posterior input followed it. Commit 9d1b942
-excepts ``lane_posteriors`` too, and the run above is the one with that lemma.
+excepts ``lane_posteriors`` too, and the run above is the one with that lemma. The first run of
+mutant 108, at commit 9013922 with ``backward_branch`` simply excepted, was undecided after
+1802 s at PDR frame 11. With the two invariants of its argument asserted (commit 148478a) PDR
+went on to frame 41 in the same time. It proved the guarded equality of one of the 16 branch
+metrics in frame 1 and left the other 15, the implication and the outputs open.
 
 Why five stay as argued
 -----------------------
@@ -166,11 +176,13 @@ the way open, and they did not finish.
   start, and the reason their data go unused (the next codeword clears the row buffer) was
   not found by PDR.
 - ``backward_branch`` (108). The RTL loads ``backward_branch`` only with a backward read, and
-  the metric update that uses it (``backward_acs``) follows such a read. A proof needs two
-  invariants that PDR did not find within its bound: ``backward_acs`` implies equal branch
-  metrics in both copies, and ``backward_acs`` is low whenever ``backward_enable`` is. The
-  second holds because the enable falls only when a codeword's last pass ends, after the
-  packer has written its last word, so no backward read is then in flight.
+  the metric update that uses it (``backward_acs``) follows such a read. The proof rests on
+  two invariants, which its lemma asserts: ``backward_acs`` implies equal branch metrics in
+  both copies, and ``backward_acs`` is low whenever ``backward_enable`` is. The second holds
+  because the enable falls only when a codeword's last pass ends, after the packer has
+  written its last word, so no backward read is then in flight. PDR reached frame 41 without
+  showing either of them inductive. That needs the relation between the packer's and the
+  backward unit's counters, which PDR did not find.
 
 Frozen RTL
 ----------
