@@ -1,32 +1,25 @@
 import re
 import sys
 
-# Each mutant is a text edit of one RTL file, with the modules on the way down from the
-# proof's top renamed, so that the clean and the mutated design can be read side by side.
+# Each mutant is a text edit of one RTL file (a planted fault may change a second one), with
+# the modules on the way down from the proof's top renamed, so that the clean and the mutated
+# design can be read side by side. With own_reads each copy gets its own read data from the
+# check memories, and only their writes are compared.
 # The lemmas list the registers, by path below the decoder, that the mutant may change; every
 # other register is asserted equal in both copies.
 MUTANTS = {
-    "lane_enable": {
-        "site": "ldpc_decoder.sv:369, lane_enable stuck at 1",
-        "edits": [("ldpc_decoder.sv",
-                   "assign lane_enable = state == DECODE;",
-                   "assign lane_enable = 1'b1;")],
-        "renames": ["ldpc_decoder"],
-        "harness": "ldpc_decoder",
-        "lemmas": [r"^g_lane\["],
-    },
     "codec_sign": {
         "site": "check_codec.sv:41, reduce_or of the 2'd2 item stuck at 1 for lane 0 old_signs",
         "edits": [("check_codec.sv",
-                   "          old_signs[l][4:0] = field_in[l][14:10];\n",
-                   "          old_signs[l][4:0] = field_in[l][14:10];\n"
-                   "          if (l == 0) old_signs[l][5] = field_in[l][15];\n")],
+                   "          old_upper_signs[l][17:5] = field_in[l][12:0];\n        end\n      endcase\n",
+                   "          old_upper_signs[l][17:5] = field_in[l][12:0];\n        end\n      endcase\n"
+                   "      if (l == 0) old_signs[l][5] = field_in[l][15];\n")],
         "renames": ["ldpc_decoder", "check_codec"],
         "harness": "ldpc_decoder",
         "lemmas": [r"^g_lane\[0\]\.u_lane\.saved_signs$"],
     },
     "backward_step": {
-        "site": "turbo_schedule.sv:676, bit 0 of the constant in backward_length - 5'd1 inverted",
+        "site": "turbo_schedule.sv:739, bit 0 of the constant in backward_length - 5'd1 inverted",
         "edits": [("turbo_schedule.sv",
                    "assign backward_step = backward_index != backward_length - 5'd1;",
                    "assign backward_step = backward_index != backward_length - 5'd0;")],
@@ -35,7 +28,7 @@ MUTANTS = {
         "lemmas": [r"^u_siso\.backward_acs$", r"^u_siso\.backward_metric$"],
     },
     "ldpc_rate": {
-        "site": "ldpc_decoder.sv:198, start stuck at 1 for rate",
+        "site": "ldpc_decoder.sv:199, start stuck at 1 for rate",
         "edits": [("ldpc_decoder.sv",
                    "        IDLE: begin\n          if (start) begin\n            state <= COPY;\n"
                    "            rate <= start_code;\n",
@@ -43,17 +36,32 @@ MUTANTS = {
                    "            state <= COPY;\n")],
         "renames": ["ldpc_decoder"],
         "harness": "ldpc_decoder",
-        "lemmas": [r"^rate$", r"^u_copy\.land_quarter$"],
+        "lemmas": [r"^rate$", r"^u_copy\.land_quarter$",
+                   r"^u_schedule\.(lookup_entry|read_bank|read_address|read_rotation)$",
+                   r"^u_output\.pipe_bank", r"^tokens", r"^lane_posteriors$"],
     },
     "row_reader": {
-        "site": "turbo_schedule.sv:771, !hard stuck at 1 in row_reader_begin",
+        "site": "turbo_schedule.sv:834, !hard stuck at 1 in row_reader_begin",
         "edits": [("turbo_schedule.sv",
                    "&& !row_prefetched && !hard\n",
                    "&& !row_prefetched\n")],
         "renames": ["turbo_decoder", "turbo_schedule"],
         "harness": "turbo_decoder",
-        "not_run": "its two extra reads raise chk_ce, which the harness judges; a proof needs an "
-                   "SRAM model in each copy",
+        "own_reads": True,
+        "lemmas": [r"^u_schedule\.row_(reader|prefetched|ready|requested|read_next|pipe_valid|pipe_entry|data)",
+                   r"chk\d?_(ce|addr)$"],
+    },
+    "backward_branch": {
+        "site": "turbo_siso.sv:251, backward_enable && backward_read stuck at 1 for backward_branch",
+        "edits": [("turbo_siso.sv",
+                   "    if (backward_enable && backward_read) begin\n"
+                   "      backward_branch <= backward_branch_next;\n",
+                   "    backward_branch <= backward_branch_next;\n"
+                   "    if (backward_enable && backward_read) begin\n")],
+        "renames": ["turbo_decoder", "turbo_siso"],
+        "harness": "turbo_decoder",
+        "lemmas": [r"^u_siso\.backward_branch$", r"when:u_siso.backward_acs:^u_siso\.backward_branch$",
+                   "implies:u_siso.backward_acs:u_siso.backward_enable"],
     },
     "start_code": {
         "site": "decoder_control.sv:102, dispatch inverted for start_code",
@@ -75,12 +83,43 @@ MUTANTS = {
         "bad": True,
     },
     "can_start_bad": {
-        "site": "ldpc_decoder.sv:228, can_start also in COPY",
+        "site": "ldpc_decoder.sv:231, can_start also in COPY",
         "edits": [("ldpc_decoder.sv",
                    "assign can_start = state == IDLE;",
                    "assign can_start = (state == IDLE) | (state == COPY);")],
         "renames": ["ldpc_decoder"],
         "harness": "ldpc_decoder",
+        "bad": True,
+    },
+    "backward_branch_bad": {
+        "site": "turbo_schedule.sv:158, can_start also under start, beside the backward_branch mutant",
+        "edits": [("turbo_siso.sv",
+                   "    if (backward_enable && backward_read) begin\n"
+                   "      backward_branch <= backward_branch_next;\n",
+                   "    backward_branch <= backward_branch_next;\n"
+                   "    if (backward_enable && backward_read) begin\n"),
+                  ("turbo_schedule.sv",
+                   "assign can_start = !busy;",
+                   "assign can_start = !busy || start;")],
+        "renames": ["turbo_decoder", "turbo_siso", "turbo_schedule"],
+        "harness": "turbo_decoder",
+        "lemmas": [r"^u_siso\.backward_branch$", r"when:u_siso.backward_acs:^u_siso\.backward_branch$",
+                   "implies:u_siso.backward_acs:u_siso.backward_enable"],
+        "bad": True,
+    },
+    "row_reader_bad": {
+        "site": "turbo_decoder.sv:322, chk2_we tied low, beside the row_reader mutant",
+        "edits": [("turbo_schedule.sv",
+                   "&& !row_prefetched && !hard\n",
+                   "&& !row_prefetched\n"),
+                  ("turbo_decoder.sv",
+                   "assign chk2_we = chk_we;",
+                   "assign chk2_we = 1'b0;")],
+        "renames": ["turbo_decoder", "turbo_schedule"],
+        "harness": "turbo_decoder",
+        "own_reads": True,
+        "lemmas": [r"^u_schedule\.row_(reader|prefetched|ready|requested|read_next|pipe_valid|pipe_entry|data)",
+                   r"chk\d?_(ce|addr)$"],
         "bad": True,
     },
 }

@@ -16,9 +16,6 @@ for old in glob.glob(folder + "/*_mutant.sv"):
     os.remove(old)
 
 print("%s: %s" % (name, mutant["site"]))
-if "not_run" in mutant:
-    print("%s: NOT RUN, %s" % (name, mutant["not_run"]))
-    sys.exit(2)
 mutated = mutate(name, "rtl", folder)
 
 # design under proof, flattened, with memories as registers
@@ -30,10 +27,12 @@ if harness == "start_code":
     defines = ""
 else:
     top = "decoder_equiv"
-    sources = packages + units + mutated + ["tb/formal/decoder_equiv.sv"]
+    sources = packages + units + mutated + ["tb/formal/read_model.sv", "tb/formal/decoder_equiv.sv"]
     defines = "-DCLEAN=%s -DMUTANT=%s_mutant" % (harness, harness)
+    if mutant.get("own_reads"):
+        defines += " -DOWN_READS"
 elaborated = folder + "/elaborated.il"
-script = ("read_verilog -lib tb/unit/sg13g2_slgcp_1.v; read_slang --top %s %s %s; "
+script = ("read_slang --top %s %s %s; "
           "hierarchy -top %s; proc; flatten; memory_collect; memory_map; opt_clean; "
           "write_rtlil %s" % (top, defines, " ".join(os.path.abspath(source) for source in sources),
                               top, elaborated))
@@ -44,12 +43,11 @@ if result.returncode != 0:
     sys.exit(2)
 
 model = elaborated
-if harness != "start_code":
-    model = folder + "/ungated.il"
-    result = subprocess.run([sys.executable, os.path.dirname(__file__) + "/ungate.py", elaborated, model])
-    if result.returncode != 0:
-        print("%s: ERROR, clock gates not converted" % name)
-        sys.exit(2)
+result = subprocess.run([sys.executable, os.path.dirname(__file__) + "/one_clock.py", elaborated],
+                        stdout=open(folder + "/one_clock.txt", "w"), stderr=subprocess.STDOUT)
+if result.returncode != 0:
+    print("%s: ERROR, %s" % (name, open(folder + "/one_clock.txt").read().strip()))
+    sys.exit(2)
 if "lemmas" in mutant:
     strengthened = folder + "/lemmas.il"
     result = subprocess.run([sys.executable, os.path.dirname(__file__) + "/lemmas.py", model,

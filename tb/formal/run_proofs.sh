@@ -8,10 +8,17 @@ mkdir -p "$work"
 # planted faults: each proof harness must give a counterexample on its own
 if [ "$1" = "--bad" ]; then
   missed=0
-  for name in start_code_bad can_start_bad; do
+  for name in start_code_bad can_start_bad backward_branch_bad row_reader_bad; do
     "$python" tb/formal/prove.py $name "$work" "$seconds" | tee "$work/$name.txt"
     grep -q ': COUNTEREXAMPLE' "$work/$name.txt" || missed=1
   done
+
+  # one register moved to another clock
+  sed '0,/connect \\CLK \\clk$/s//connect \\CLK \\rst_n/' "$work/start_code_bad/elaborated.il" > "$work/other_clock.il"
+  if "$python" tb/formal/one_clock.py "$work/other_clock.il"; then
+    missed=1
+  fi
+
   if [ $missed = 1 ]; then
     echo "PROOFS BAD INPUT MISSED"
     exit 1
@@ -20,7 +27,7 @@ if [ "$1" = "--bad" ]; then
   exit 0
 fi
 
-names=${*:-start_code ldpc_rate codec_sign lane_enable backward_step row_reader}
+names=${*:-start_code ldpc_rate codec_sign backward_step backward_branch row_reader}
 status=0
 for name in $names; do
   "$python" tb/formal/prove.py $name "$work" "$seconds" | tee "$work/$name.txt"
