@@ -46,7 +46,8 @@ all: place
 
 # content stamps
 # A stamp changes only when the content of its files or settings changes, so a stage reruns
-# on an edit and not on a touch or a fresh checkout.
+# on an edit and not on a touch or a fresh checkout. Section names are single words, since
+# make splits them at spaces (clock.tree matches the heading "clock tree").
 define stamp
 $(STAMPS)/$(1).sha: FORCE
 	@mkdir -p $$(@D)
@@ -65,7 +66,7 @@ $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(VERILOG_FILES),design memories corne
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(DIE_AREA) $(CORE_AREA),floorplan))
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(GPL_TIMING_DRIVEN),placement))
 $(eval $(call stamp,repair,$(REPAIR_INPUTS),,placement))
-$(eval $(call stamp,cts,$(CTS_INPUTS),,clock tree))
+$(eval $(call stamp,cts,$(CTS_INPUTS),,clock.tree))
 $(eval $(call stamp,route,,,routing))
 $(eval $(call stamp,eco,flow/eco.tcl flow/eco_ties.tcl flow/eco_clock_slew.tcl flow/eco_limits.tcl,$(ECO_CLOCK_SLEW_MARGIN) $(ECO_SETUP_MARGIN),))
 
