@@ -249,3 +249,190 @@ Its 734 congested gcells lie in the same region beside the input SRAMs, 710 of t
 capacity. The per-layer wire values are therefore not the cause. What flow8 and flow9 share
 against t2, which routed, is the one-gate RTL with its replicated registers, so its placement
 around the input SRAMs' channel is where the next session starts.
+
+Flow11's placement: gates on their own copy of the H-tree
+----------------------------------------------------------
+
+Flow11 (commit caab65f with the input channel's density at 15% on make's command line) placed
+the one-gate RTL so that global route passed, and its tree stage measured the following with
+``scripts/measure_targets.tcl``:
+
+.. code-block:: text
+
+   clock     corner   pins     min    mean     max    skew
+   clk_core  slow   12773   2.000   2.398   2.713   0.713
+   clk_core  fast   12773   1.097   1.322   1.727   0.630
+
+The scripts of these trials (commits 3cd3186 to 321be8d) are kept on branch ``tree-h6`` and
+are not part of main's flow, which keeps the tree of flow10, the run of record (:doc:`flow10`).
+Trials h1 to h6 start from flow11's placement, copied from its build folder at ``3_place``. Each
+ran the trunk script alone in a session of its own, with both corners loaded and the flow's
+wire values as in the tree stage, and wrote its database. Rows h2f and h6f are the flow's own
+tree stage (``make cts BUILD=build/flow NUM_CORES=5 INPUT_CHANNEL_DENSITY=15``), which reran
+nothing before it. Insertion is over every register and SRAM clock pin of ``clk_core`` at the
+slow corner, as ``scripts/measure_targets.tcl`` reports it, with placement parasitics and no
+derates. Register skew leaves the SRAMs out. The SRAM offset is each SRAM's arrival less the
+arrivals of the registers that capture its read data, over all seven SRAMs.
+
+====== ================================== ===================== ====== ================ ======= ==================
+Trial  Change                             Insertion (ns)        Reg.   SRAM offset (ns) Clock   Setup / hold after
+                                          min / mean / max      skew                    buffers repair (ns)
+====== ================================== ===================== ====== ================ ======= ==================
+flow11 flow11's tree stage                2.000 / 2.398 / 2.713 0.661  -0.38 to -0.01   3,393   +0.031 / +0.048
+h1     gates on their own copy of the     2.114 / 2.523 / 2.776 0.478  -0.41 to -0.06   3,844   not run
+       H-tree, legalized before the pass,
+       SRAMs against their capture
+       registers
+h2     buf_8 below a gate with three or   2.100 / 2.492 / 2.693 0.413  -0.43 to -0.00   3,823   not run
+       four node buffers, no trunk of its
+       own for the 657-register gate
+h2f    h2 in the flow                     2.100 / 2.492 / 2.693 0.413  -0.43 to -0.00   3,823   -0.096 / +0.038
+h3     runs end on four items             stopped at round 6    n/m    n/m              4,147   not run
+h4     last stage of a run at most        2.176 / 2.471 / 2.577 0.297  -0.26 to -0.01   3,823   not run
+       200 um, buf_8 below a gate with
+       two node buffers
+h5     a head beside a gate with three or 2.145 / 2.460 / 2.581 0.323  -0.37 to -0.04   3,839   not run
+       four node buffers
+h6     late branches get back one step of 2.145 / 2.459 / 2.569 0.312  -0.37 to -0.04   3,839   not run
+       their size
+h6f    h6 in the flow                     2.145 / 2.459 / 2.569 0.312  -0.37 to -0.04   3,839   +0.048 / +0.045
+====== ================================== ===================== ====== ================ ======= ==================
+
+Cause and fix
+~~~~~~~~~~~~~
+
+On flow11's database the latest 1% of the registers (2.70 to 2.71 ns) were all behind one gate,
+``_349984_`` (258 registers around the core centre). Its registers straddle the centre, so the
+script had assigned it to the quadrant holding their centroid and moved it, with its head, to
+that quadrant's node at (548, 1278) um. The head then drove seven third-level clusters 626 to
+1,171 um away without a repeater. The earliest registers (2.05 ns) were behind ``_350001_``,
+which hung at the centre. Its head reached three third-level clusters 277 to 1,231 um away, so
+the near one ran 0.15 ns ahead of the far ones, and every buffer below it was already at the
+smallest size that the pass may use. Half of the registers (6,405 of 12,766) were behind such
+gates of three or four levels, whose clusters above the second level had no span limit.
+
+From h1 on, a gate larger than one cluster hangs at the deepest node above the taps that holds
+all of its registers and drives its own copy of the H-tree below that node. Its taps drive the
+first-level clusters directly, so the gate stands in for the second cluster level. The script
+also legalizes the tree before the sizing pass, and the SRAM branches aim at the registers that
+capture their read data. h1 took the register spread from 0.661 to 0.478 ns, but every register
+came later, by 0.125 ns on average. The gates drove up to four buf_16 inputs at their node
+(``_349922_``: 0.535 ns, with 0.51 ns of slew at its output).
+
+h2 gave such gates buf_8 node buffers and dropped the trunk of its own that the 657-register
+gate had had, together with the root buffer that it needed. Through the flow (h2f) the tree
+matched h2 within 2 ps, since the flow's legalization after the script hardly moves the
+tree's buffers now. The tree stage's repair ended at -0.096 ns of setup on three endpoints of LDPC
+lane 5 (``u_ldpc.g_lane[5].u_lane.updated[0]``). With the flow's 5% derates it is launched by an
+ungated register at 2.633 ns and captured behind ``_349984_`` at 2.448 ns. On flow11 that gate's
+registers arrived at 2.68 ns (measured without derates), and the late capture had hidden the
+path.
+
+In h2 each node of the H-tree hangs at the end of a run of 400 to 500 um with up to eight
+buf_16 inputs on it, which cost 0.07 to 0.18 ns of wire and 0.2 to 0.24 ns in the next cell.
+h3 ended each run on four items instead of eight. That doubled the runs at every level up to
+the pin, where the port drives the heads, and the first round's target rose from 2.884 to
+3.125 ns (2.889 ns at round 6), so it was stopped and left out of the script. h4 keeps eight
+items and puts the last repeater of each run at most 200 um before its end, which took the
+first round's target to 2.732 ns, and gives a gate with two node buffers buf_8. Its register
+spread was 0.297 ns, and its latest 1% were behind ``_349984_`` again, whose four buf_8 node
+buffers cost it 0.375 ns and 0.27 ns more in the first stage of each 978 um run. h5 puts a
+buf_16 head beside a gate with three or four node buffers, which brought that gate's registers
+back among the others and 98% of all registers within 0.183 ns. Its latest branch (``_349960_``) had been
+sized down by the pass from buf_8 to buf_4 in an early round and left behind the target by
+later ones, so h6 gives such a branch back one step of its size.
+
+Results of h6f
+~~~~~~~~~~~~~~
+
+The tree stage of commit c38d126 took 1,317 s at 5 threads, 1,093 s of it in the trunk script.
+Before its repair it read -1.422 ns of setup and -0.427 ns of hold, and the repair ended at
++0.048 and +0.045 ns with 80 buffers and 915 hold buffers (flow11: 1,061). The check on the
+port's fanout came after h6f. It builds the same tree (3,839 buffers) and stopped the build, as
+it should, when the fanout limit was set to seven (nine loads on the port).
+``scripts/measure_targets.tcl`` on its database:
+
+.. code-block:: text
+
+   clock     corner   pins     min    mean     max    skew
+   clk_apb   slow     199   0.881   1.067   1.129   0.248
+   clk_core  slow   12773   2.145   2.459   2.569   0.424
+   clk_apb   fast     199   0.398   0.481   0.518   0.120
+   clk_core  fast   12773   1.187   1.359   1.500   0.313
+
+=========================================== ================ ===================
+Aim                                         h6f              Flow11
+=========================================== ================ ===================
+Insertion at most 2.5 ns (slow)             2.569 ns         2.713 ns
+Register skew at most 0.35 ns (slow)        0.312 ns         0.661 ns
+SRAMs about 0.2 ns ahead of their capture   0.04 to 0.37 ns  0.01 to 0.38 ns
+No delay cells                              none             none
+Fanout at most 8 on every clock net         8                8
+Setup after the stage's repair              +0.048 ns        +0.031 ns
+Hold after the stage's repair               +0.045 ns        +0.048 ns
+Slew and capacitance after the repair       5 slew misses    2 slew misses,
+                                            (0.01 ns)        1 capacitance miss
+                                                             (0.05 pF)
+=========================================== ================ ===================
+
+The aim is met except for the latest register, which arrives 0.069 ns past 2.5 ns, and five
+slew misses of 0.01 ns at most. The registers arrive at 2.257 to 2.569 ns, 98% of them within 0.176 ns. Two causes are left.
+The first is the length of the trunk. The ``clk_core`` pin sits at x 1,927 um on the north
+edge, so a register in the far corner has about 3,400 um of trunk from the pin. With the two
+cluster levels below it, the ungated registers of h4 arrive at 2.02 to 2.48 ns with every
+buffer at its built size (h4's database, resized back for this reading). The second is the
+gate, which is weak. It takes 0.22 ns on average with one load and 0.26 ns with two, where the
+cluster stage that it replaces takes about 0.15 ns. So the gated registers arrive about 0.1 ns
+after the ungated ones at the built sizes, and the pass can only slow the early branches to
+match. 46 of the 251 gates have registers on both sides of a centre line, so they hang at
+the centre and get their clock at about 0.95 ns.
+
+The slew misses are the two address pins of ``u_check1`` (0.39 against 0.38 ns), which
+flow11 had as well, and three pins on the enable of gate ``_349923_`` at its quadrant node
+(2.51 ns, at the library's limit). The tree stage's repair does not repair slew, and the
+global-route stage runs ``repair_design`` before its timing repair.
+
+Of the SRAMs, ``u_input1`` stays 0.37 ns ahead of its capture registers with its buffer at
+the smallest size, and the others lie at 0.17 to 0.24 ns (the script's figures with the
+flow's derates).
+
+Global route of h6f
+~~~~~~~~~~~~~~~~~~~
+
+h6f's database went through the flow's global-route stage (``do-5_1_grt`` as flow11's script
+calls it, at 3 threads, 2,399 s), beside flow11's own stage on its tree:
+
+============================== ================== ==================
+Figure                         h6f                Flow11
+============================== ================== ==================
+Overflow                       0                  0
+Wire length (first route)      8,756,877 um       8,405,172 um
+Routing usage                  39.55%             37.72%
+Setup before / after repair    -1.236 / +0.020 ns -0.949 / +0.087 ns
+Hold before / after repair     -0.341 / +0.050 ns -0.184 / +0.050 ns
+Buffers of the slew and        150 / 466 / 40     158 / 465 / 93
+capacitance, setup and hold
+repairs
+Antenna violations first found 102                117
+Antenna diodes / jumpers       99 / 36            128 / 34
+============================== ================== ==================
+
+The tree routes, with 4.2% more wire than flow11's. The slacks are the last rows of the
+stage's own repair tables, on its estimate from the global routes, and both stages warned that
+they could not repair every endpoint to the 0.1 ns setup margin (RSZ-0062).
+
+Not measured
+~~~~~~~~~~~~
+
+- Trials h1 to h6 ran the trunk script without the flow's repair, so their setup and hold were
+  not timed. Their rows come from ``scripts/measure_targets.tcl`` on each trial's database,
+  except h3, which was stopped.
+- The flow's repair ran with both corners loaded. Hold at the fast corner and the electrical
+  limits were read only in the tree stage's own log and in a session of its own
+  (``report_check_types``), not by sign-off.
+- Sign-off was not run on any tree of this record, so its port-skew bar of 0.5 ns and its clock
+  slew were not judged.
+- Insertion was measured with placement parasitics only. The tree was not measured on its
+  global routes, where the t2 tree above came out 0.25 ns faster and 0.12 ns wider.
+- Whether the global-route stage's ``repair_design`` cleared the five slew misses of the tree
+  stage was not read, and detailed routing and extraction were not run on this tree.
