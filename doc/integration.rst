@@ -6,16 +6,17 @@ the frame processor (east), with its APB, scan, clock and reset pins on the nort
 function at the ports is given in :doc:`interface`, and its size and macro arrangement in
 :doc:`specification`. The outline is 2235.84 x 1719.90 um.
 
-Release 1.0 of the block is signed off. The figures below name the run that made them. Those
-of the clocks and port timing come from flow7's final block (``eco2``), with the extraction
+Release 1.0 of the block is signed off, and these notes give its figures, each with the run
+that made it. Those of the clocks and port timing come from flow7's final block (``eco2``),
+the block of release 1.0, with the extraction
 and timing that sign-off made of it at the end of the ECO stage, which the full sign-off run of
 ``make signoff`` repeated with equal slacks.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the final block (the flow variant ``eco2``, after the
-second ECO round) into ``views/`` of the flow's work folder (``build/flow/views/`` by default).
+``make views`` writes the views from the final block (the flow variant ``eco3``, after the
+third ECO round; ``eco2`` in release 1.0) into ``views/`` of the flow's work folder (``build/flow/views/`` by default).
 It reads sign-off's extraction of that block at each corner, so it runs after ``signoff``, as
 ``make signoff`` does.
 

@@ -2,22 +2,20 @@
 
 `fec_decoder` is the CCSDS telemetry decoder of a ground-receiver chip, for the turbo code (k=1784, rate 1/2) and the AR4JA LDPC codes (k=1024, rates 1/2, 2/3 and 4/5). It is a hard macro on IHP SG13G2 with a 137.5 MHz core clock and seven SRAM macros, planned at 95,000 synthesized logic cells (first estimated at 32,000 placed cells).
 
-![Routed layout of flow7, the block of release 1.0](runs/route_flow7.png)
+![Routed layout of flow10, the block of record on main](runs/route_flow10.png)
 
-Release 1.0 of the block is signed off. Flow7, `make signoff` from a clean clone with 8 threads, gave SIGNOFF PASS for `fec_decoder` (29 checks pass, none open) and the project's own checks passed on its final block. `signoff run --release` on the same block also gave SIGNOFF PASS (30 checks pass). The figures in this README come from that run unless a row names another (`runs/flow7.rst`). Flow7 started from commit 41add64 and was brought to commit c54fecf once its second ECO round was judged; no stamped input of the flow differs between them or from the release commit, which adds only documents and records (`doc/release.rst`). The pending list is empty.
+The block on main is signed off. Flow10, `make signoff` from clean clones with 8 threads, gave SIGNOFF PASS for `fec_decoder` (29 checks pass, none open, 5 not applicable) on the final block `eco3`. The figures in this README come from that run unless a row names another (`runs/flow10.rst`). Flow10 built a clean clone of commit caab65f through its second ECO round, whose sign-off extraction missed hold by 0.030 ns at one SRAM data input. Commit 7c88591 then added a third round to the ECO stage and changed no stamped input of the flow, and `make signoff` in a clean clone of it, given flow10's build folder, found every stage through the second round done and ran the third round, sign-off and the project's own checks. Later commits add records, documents and the mutant proofs, none of which the flow reads.
 
-The RTL is frozen (commit 545956d) and passes its testbench bit-exact on every code with both throughput goals met. The outline is fixed at 2235.84 x 1719.90 um. The block's clock tree is the flow's stock tree: clk_core arrives at 4.14 ns on average at the slow corner, with a spread of 0.81 ns. That meets sign-off's clock checks but not the later aim of at most 2.5 ns and 0.35 ns, which the own trunk and the one-gate RTL address after the release.
+Release 1.0 (tag `v1.0`, flow7, `runs/flow7.rst`, `doc/release.rst`) is the frozen RTL with the stock clock tree, and its hand-off views are the ones described in `doc/integration.rst`. Main differs from it by four changes, all in flow10:
 
-## Since release 1.0
+- Post-freeze RTL (specification, Changes after freeze): every register sits behind at most one clock gate, since the decoders run on `clk` with the pass and decode enables folded into the registers' own enables, and the turbo pass enables, recompute taps and LDPC lane enables are replicated for each group of registers that they drive. A new survivor of the first mutant run (the LDPC `kill_tag` mutant) is killed by the new `early_stop` test. The sby harnesses of `runs/mutants.rst` take this RTL and its six survivors: the `start_code` mutant is proved equivalent, and the other five, among them the new `backward_enable && backward_read` stuck at 1, are undecided after 1800 s each (PDR frames 11 to 43), so they stay as argued.
+- An own clk_core tree (`flow/clock_trunk.tcl`, `runs/cts_trunk.rst`): an H-tree of buf_16 from the north pin to 64 taps, two cluster levels, each gate in place of a cluster stage, SRAM branches ahead of their capture registers, and no delay chains. Sign-off reads a mean clk_core arrival of 2.07 ns at slow, against 4.14 ns in release 1.0.
+- Per-layer wire resistance and capacitance fitted to sign-off's extraction (`runs/rc_calibration.rst`), with 0.1 ns of setup margin at global route. Flow10's routed block read +0.015 ns of setup in sign-off before any ECO round, against -0.021 ns in the flow's own estimate at global route.
+- A partial placement blockage over the input banks' channel for global placement (`flow/input_channel.tcl`), after flow8 and flow9 stopped in global route with nets across the banks, and the north pins on Metal4, as the specification places them.
 
-Release 1.0 is the commit tagged `v1.0`; the status and targets above are its. Main has since taken four changes, none of which has been through `make signoff`:
+The closure issue's clock aims are not met on flow10's tree: {AIMS}. Tree h6f on flow11's placement (branch `tree-h6`, not in main's flow) came within 0.07 ns of the insertion aim and met the spread aim at the tree stage; it has not been routed in full (`runs/cts_trunk.rst`). The pending list keeps this as the row `clock_tree_aims`.
 
-- Post-freeze RTL (specification, Changes after freeze): every register sits behind at most one clock gate, since the decoders run on `clk` with the pass and decode enables folded into the registers' own enables, and the turbo pass enables, recompute taps and LDPC lane enables are replicated for each group of registers that they drive. Bench, coverage and mutants pass on it (CI), and sign-off's rtl check passed on its floorplan netlist. A new survivor (the LDPC `kill_tag` mutant) is killed by the new `early_stop` test, and one new survivor (`backward_enable && backward_read` stuck at 1) is argued equivalent. The sby harnesses of `runs/mutants.rst` take this RTL and its six survivors: the `start_code` mutant is proved equivalent, and the other five, the new one among them, are undecided after 1800 s each (PDR frames 11 to 43), so they stay as argued.
-- An own clk_core tree (`flow/clock_trunk.tcl`, `runs/cts_trunk.rst`). On flow7's placement of the frozen RTL it arrives at 2.30 to 2.85 ns at slow at the tree stage and meets setup at global route. Flow8, the tree stage of the one-gate RTL, arrives at 2.03 to 2.66 ns, and its global route stopped with 516 overflows beside the west SRAMs, most on gcells of no capacity and a fifth with this tree's nets. Flow9, the same with the old wire values, stopped there too, so the cause lies with the one-gate RTL's placement around the input SRAMs' channel; it is not yet traced.
-- Per-layer wire resistance and capacitance fitted to sign-off's extraction of flow7's routed block (`runs/rc_calibration.rst`).
-- North pins on Metal4, as the specification places them, with the floorplan check holding each edge to its layer.
-
-CI passed on a clean clone of commit 78abb8f, with an empty HOME, in 1,304 s with all four.
+CI passed on a clean clone of commit 5c8e249, with an empty HOME, in 2,481 s under a full flow run's load (niced); the commits after it change the ECO stage's round count, records and the mutant proofs.
 
 ## Targets
 
