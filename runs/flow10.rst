@@ -86,3 +86,82 @@ clock gate (``_350009_/GATE``); at global route it was ``u_ldpc.g_lane[2].u_lane
 The emptier channel of flow11 timed better at both stages, but one pair of placements does not
 separate the channel's density from the placer's spread, so the committed value stays at 30%,
 the one that flow10 carries.
+
+Detailed route and the ECO rounds
+---------------------------------
+
+Flow10 went on from global route with no overflow and 8 endpoints left at -0.021 ns in the
+flow's own estimate. Detailed routing ended with no violations after 45 minutes. Each row
+below is ``signoff run --only parasitics,slack,electrical,clocks`` on the block, as the ECO
+stage reads it before its next round, except the last, which is the full sign-off:
+
+=============== ========= =========== ===================================================
+Block           Setup     Hold        What the round changed, and what was left
+                (slow)    (worst)
+=============== ========= =========== ===================================================
+routed (base)   +0.015    -0.035      9 hold endpoints; slew at ``u_input1`` ``A_DIN[37]``
+                                      0.68 ns against 0.595, 15 capacitance misses and six
+                                      port buffers over their limits
+eco (round 1)   +0.154    -0.046      setup repaired to the round's margin; hold worse
+                                      than before the round
+eco2 (round 2)  +0.154    -0.030      one endpoint: ``u_input_buffer.write_data[18]`` to
+                                      ``u_input1`` ``A_DIN[18]``
+eco3 (round 3)  +0.154    +0.051      none: SIGNOFF PASS, 29 checks, DRC clean
+=============== ========= =========== ===================================================
+
+The second round upsized the slew buffer ``load_slew37042`` from buf_4 to buf_8 on the net
+that also feeds ``A_DIN[18]``. That buffer stands south of ``u_input1`` at (192, 673) um, and
+its net, with eight antenna diodes, runs round the SRAM to the pin. The round's own timing read
+the endpoint at +0.051 ns of hold from its Steiner estimate of the changed net, and sign-off's
+extraction of the routed detour read -0.030 ns. The round's estimate is optimistic on nets
+that detour round an SRAM, which is listed as a weakness of the ECO stage. The third round
+(commit 7c88591) added one buffer (``fanout39267``, buf_1) on that net, which met hold.
+
+Flow10's own run did not reach its sign-off: a watcher script that was to stop the run on
+its verdict matched a ``SIGNOFF`` line in an ECO round's log and stopped ``make`` early. The
+run went on as flow10b: a clean clone of commit 7c88591 given a copy of flow10's build
+folder without its sign-off output. Every stamp up to the second round matched, so ``make
+signoff BUILD=build/flow NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran the third round, sign-off
+and the project's own checks.
+
+Sign-off of eco3
+----------------
+
+Flow10b's sign-off gave SIGNOFF PASS for ``fec_decoder``: 29 checks pass, none open, and
+``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable. Its figures
+(``runs/signoff.csv`` is that run's record):
+
+=================================== ===============================================
+Figure                              eco3, flow10b's sign-off
+=================================== ===============================================
+Setup, slow                         +0.1536 ns
+Hold, fast / slow                   +0.0506 / +0.0617 ns
+Port skew, clk_core (func, slow)    0.1883 ns (worst of all clocks 0.1947 ns)
+clk_core latency, mean (slow)       2.0705 ns
+Clock skew (sign-off's figure)      0.9402 ns
+Clock slew, worst                   69.1 ps
+Placed cells / logic cells          111,822 / 91,763
+Synthesized cells                   189,369
+Cell area / utilization             1,737,065 um2 / 61.19%
+Wire                                6,471,464 um (Metal2 1.32 M, Metal3 2.39 M,
+                                    Metal4 1.19 M, Metal5 1.57 M), 783,928 vias
+Static IR drop                      0.085% (1.02 mV)
+Power                               103.2 mW
+DRC                                 0 (3,913 s)
+Timed endpoints / exceptions        56,625 / 12
+LDPC / turbo cycles a codeword      10,429 / 17,877 (17,969 paced)
+Coverage, lines / branches          99.15% / 98.50%
+Mutants, all / control              93.3% / 80%
+=================================== ===============================================
+
+Times: flow10 started at 04:54, finished global route at 05:53, detailed routing at 06:39,
+the first ECO round at 07:26 and the second at about 08:00; flow10b's third round ended at
+08:58 and its sign-off at 10:07.
+
+Not run
+-------
+
+- The project's own checks (views, scan shift, four-state reset, targets) had started after
+  flow10b's sign-off when the machine was restarted, and their result was lost with the
+  build folder. Flow12 repeats the whole of ``make signoff`` from a clean clone of main.
+- No run of this record was repeated at another thread count.

@@ -41,6 +41,8 @@ flow11     caab65f clock tree  +0.036    n/a         +0.050      0 (GRT)        
 tree h6f   c38d126 clock tree  +0.048    n/a         +0.045      0 (GRT)        none  1,522,879    2235.84 x 1719.90
 flow10     caab65f routed      +0.015    0           -0.035      0 (GRT)        0     1,522,879    2235.84 x 1719.90
 flow10     caab65f ECO round 1 +0.154    0           -0.046      0 (GRT)        0     1,522,879    2235.84 x 1719.90
+flow10     caab65f ECO round 2 +0.154    0           -0.030      0 (GRT)        0     1,522,879    2235.84 x 1719.90
+flow10b    7c88591 ECO round 3 +0.154    0           +0.051      0 (GRT)        0     1,522,879    2235.84 x 1719.90
 ========== ======= =========== ========= =========== =========== ============== ===== ============ ============================
 
 The routed row is signoff's timing with extracted parasitics (slow corner for setup, the
@@ -53,7 +55,7 @@ td), :doc:`place_run1` (run1, cts1), :doc:`route1`, :doc:`cts_trials` and :doc:`
 (flow2, flow3), :doc:`flow4` (flow4, flow5), :doc:`flow6`, :doc:`flow7` (release 1.0) and
 :doc:`cts_trunk` (trunk t2, the tree stage on flow7's placement, and flow8 and flow9, the tree
 stage and global route of the one-gate RTL), and :doc:`flow10` (flow10, the one-gate RTL through
-``make signoff``, and flow11, its placement with the input channel at 15%). Tree h6f, the tree
+``make signoff``, flow10b, its third ECO round and sign-off, and flow11, its placement with the input channel at 15%). Tree h6f, the tree
 stage on flow11's placement with each larger gate on its own copy of the H-tree (branch
 ``tree-h6``), is in :doc:`cts_trunk`. The synthesis trials for sign-off's RTL comparison are in
 :doc:`rtl_trials`, and the first hand-off views with their checks, made on flow6's ``eco3``
