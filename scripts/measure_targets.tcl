@@ -332,6 +332,38 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   note [format "%-9s %-5s %6d %7.3f %7.3f %7.3f %7.3f" $clock $corner [llength $times] $low $mean $high [expr {$high - $low}]]
 }
 
+# clk_core's registers alone, for the closure aims (insertion of at most 2.5 ns over every
+# register and SRAM clock pin at slow, registers within 0.35 ns of each other). The aims are
+# reported, not judged: a miss stays in the pending list, not in this check's verdict.
+set register_times {}
+dict for {pin entry} $sinks {
+  lassign $entry name time
+  if {$name eq "clk_core" && [lsearch -exact $macros [regsub {/[^/]*$} $pin {}]] < 0} {
+    lappend register_times $time
+  }
+}
+if {[llength $register_times] == 0} {
+  rule clocks/$corner/clk_core_registers 0 "no clk_core register clock pin found"
+} else {
+  set low [tcl::mathfunc::min {*}$register_times]
+  set high [tcl::mathfunc::max {*}$register_times]
+  set mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+  note [format "%-9s %-5s %6d %7.3f %7.3f %7.3f %7.3f (registers only)" clk_core $corner \
+    [llength $register_times] $low $mean $high [expr {$high - $low}]]
+  if {$corner eq "slow"} {
+    set all_high -1
+    dict for {pin entry} $sinks {
+      lassign $entry name time
+      if {$name eq "clk_core" && $time > $all_high} {
+        set all_high $time
+      }
+    }
+    note [format "info aims: clk_core latest pin %.3f ns against at most 2.5 (%s), register skew %.3f ns against at most 0.35 (%s)" \
+      $all_high [expr {$all_high <= 2.5 ? "met" : "missed"}] \
+      [expr {$high - $low}] [expr {$high - $low <= 0.35 ? "met" : "missed"}]]
+  }
+}
+
 # each macro against the registers that capture its read data
 note "macro clock against its read data registers at the $corner corner, ns"
 note [format "%-18s %-5s %7s %9s %7s %7s %15s" macro corner clock registers min max "macro - capture"]
