@@ -436,3 +436,41 @@ Not measured
   global routes, where the t2 tree above came out 0.25 ns faster and 0.12 ns wider.
 - Whether the global-route stage's ``repair_design`` cleared the five slew misses of the tree
   stage was not read, and detailed routing and extraction were not run on this tree.
+
+Tree h6 on flow12's placement (flow13)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flow13 took flow12's placement (main's flow, input channel at 30%, the placement of flow10)
+and ran ``make route BUILD=build/flow NUM_CORES=7`` in a clone of branch ``tree-h6b``
+(commit d2a11c5, main at e4e3431 with the trunk script of h6). The content stamps matched up
+to placement, so the tree stage and global route ran. It was stopped in its first minutes of
+detailed routing, to leave the cores to flow12 and CI, so it has no routed or extracted
+figures. Flow12 is the same placement with main's trunk script, and its stages are those of
+flow10 to the last figure.
+
+=========================================== ======================= =======================
+Figure                                      Flow12 (main's trunk)   Flow13 (trunk h6)
+=========================================== ======================= =======================
+clk_core at slow, all pins, min/mean/max    2.017 / 2.369 / 2.623   2.140 / 2.442 / 2.578
+Spread, all pins / registers only           0.607 / 0.504 ns        0.438 / 0.416 ns
+clk_core at fast, all pins, max / spread    1.650 / 0.580 ns        1.496 / 0.309 ns
+Tree stage before repair, setup / hold      n/m / -0.395 ns         -1.444 / -0.546 ns
+Tree stage after repair, setup / hold       -0.274 / +0.049 ns      +0.091 / +0.050 ns
+Tree stage hold buffers                     1,031                   553
+Global route overflow                       0                       0
+Routing usage, wire length                  37.82%, 8,424,813 um    39.52%, 8,750,145 um
+Repair at global route, setup (end)         -0.021 ns, 8 endpoints  +0.055 ns
+Repair at global route, hold / buffers      +0.050 ns / 75          +0.050 ns / 83
+Antenna violations first found              126                     112
+=========================================== ======================= =======================
+
+The tree figures are ``scripts/measure_targets.tcl`` (with its registers-only row) on each
+tree stage's database with placement parasitics and no derates. The slacks are the last rows
+of each stage's own repair, with both corners loaded. On this placement h6 misses both aims
+at the tree stage, the latest pin by 0.078 ns and the register spread by 0.066 ns, but it
+halves the tree stage's hold buffers and ends global route 0.076 ns better in setup than
+main's trunk. Trunk h6 is not in main's flow, because flow12, the run that signs main off,
+had started before this comparison.
+
+Not run: detailed routing, extraction and sign-off of flow13, so its insertion and spread on
+routed wires, its clock slew and its port skew are not known.
