@@ -15,7 +15,7 @@ Release 1.0 (tag `v1.0`, flow7, `runs/flow7.rst`, `doc/release.rst`) is the froz
 
 The closure issue's clock aims are not met on flow10's tree: {AIMS}. Tree h6f on flow11's placement (branch `tree-h6`, not in main's flow) came within 0.07 ns of the insertion aim and met the spread aim at the tree stage; it has not been routed in full (`runs/cts_trunk.rst`). The pending list keeps this as the row `clock_tree_aims`.
 
-CI passed on a clean clone of commit 5c8e249, with an empty HOME, in 2,481 s under a full flow run's load (niced); the commits after it change the ECO stage's round count, records and the mutant proofs.
+CI passed on a clean clone of commit cfeda33, with an empty HOME, in 1,738 s while flow12 was routing on 8 of the machine's 15 cores; the commits after it change only records and documents.
 
 ## Targets
 
@@ -68,6 +68,6 @@ CI passed on a clean clone of commit 5c8e249, with an empty HOME, in 2,481 s und
 bash .ci/run
 ```
 
-It runs `signoff run signoff/fec_decoder.toml --only lock,design,bench,coverage,mutants`, the flow through legal placement with its checks (`make ci-flow`), the check that no register sits behind two clock gates on the synthesized netlist (`make clock-gates`), `signoff run --early` on that placement (`make early`) and the floorplan and scan check with the frozen outline (`make check-floorplan`). A clean clone of commit 78abb8f with an empty HOME passed it in 1,304 s.
+It runs `signoff run signoff/fec_decoder.toml --only lock,design,bench,coverage,mutants`, the flow through legal placement with its checks (`make ci-flow`), the check that no register sits behind two clock gates on the synthesized netlist (`make clock-gates`), `signoff run --early` on that placement (`make early`) and the floorplan and scan check with the frozen outline (`make check-floorplan`). A clean clone of commit cfeda33 with an empty HOME passed it in 1,738 s beside a flow run (1,304 s on an idle machine at commit 78abb8f).
 
 `make signoff` builds the block from synthesis to GDS, runs the ECO stage (`make eco`), and then runs `signoff` and the project's own checks on the final block: the hand-off views (`make views`: GDS, LEF, Liberty and SPEF by corner, netlist, one SDC a mode with literal figures, and the loop report, all from sign-off's extraction, with a check of the layout views and of each SDC against sign-off's slacks), the scan shift check, the four-state reset check and the target measurement. `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`. The ECO stage is three rounds on the routed database (`flow/eco.tcl` with `eco_ties.tcl`, `eco_limits.tcl` and `eco_clock_slew.tcl`); each starts from `signoff`'s own extraction of the block before it (`signoff run --only parasitics,slack,electrical,clocks`) and writes a flow variant, `eco`, `eco2` and then `eco3`, the final block. Flow10 and flow10b together took about 5 h 15 min at 8 threads from a clean clone to the end of sign-off (`runs/flow10.rst`); `signoff` with DRC needs about 20 GB. `make bad-inputs` runs each of the project's own checks on a planted fault, which it must fail. `make proofs` runs sby on the mutants that the bench leaves alive (`runs/mutants.rst`). `make rc-calibration` fits the flow's wire RC (`flow/parasitics.tcl`) to sign-off's extraction of the routed block and sets the flow's timing at global route beside sign-off's (`runs/rc_calibration.rst`).
