@@ -474,3 +474,138 @@ had started before this comparison.
 
 Not run: detailed routing, extraction and sign-off of flow13, so its insertion and spread on
 routed wires, its clock slew and its port skew are not known.
+
+Tree h7 on flow12's placement
+-----------------------------
+
+Flow12 is main's tree stage on main's placement, with the input channel at 30%. Flow13 is the
+trunk script of h6 (branch ``tree-h6b``) on flow12's placement. Tree h7 starts from flow13's
+build folder, copied without its stages 4 to 6, and reran only the tree stage
+(``make cts BUILD=build/flow NUM_CORES=6``) with the scripts of commit 2fd9a8b on branch
+``tree-h7``. Figures are from ``scripts/measure_targets.tcl`` as on main, with placement
+parasitics and no derates, unless stated otherwise.
+
+Cause
+~~~~~
+
+On flow13's tree the registers arrive at 2.162 to 2.578 ns at slow, and 98% of them lie
+within 0.200 ns (2.332 to 2.532 ns). The outer percent at each end make up the rest of the
+0.416 ns.
+
+The latest 1% (127 registers from 2.532 ns) are all behind two gates at the core centre,
+``_349960_`` (331 registers) and ``_350010_`` (657). Down to 2.504 ns (the latest 4%), every
+register but 24 is behind a gate at the centre. The four latest of these gates drive two
+buf_8 node buffers each, and each run to a quadrant node puts its last repeater 200 um before
+the end, so the buf_8 drives the first 780 um itself. The latest register
+(``u_turbo.u_siso.u_llr.capture_alpha[112]``) gets its clock at the gate's pin at 0.937 ns,
+through four buf_16 stages from the pin, and then as below, every buffer at its built size,
+which the sizing pass cannot make faster:
+
+=================================================== ========== ========== ==========
+Stage                                               Wire (ns)  Cell (ns)  Input slew
+                                                                          (ns)
+=================================================== ========== ========== ==========
+Gate ``_349960_`` with two buf_8 loads              0.036      0.321      0.091
+Node buffer, buf_8                                  0.004      0.240      0.256
+Repeater, buf_16, 780 um from the node              0.139      0.216      0.296
+Quadrant node buffer, buf_16, 200 um further        0.025      0.130      0.072
+16-node buffer, buf_16, 524 um run with six loads   0.123      0.207      0.255
+First-level cluster, buf_8                          0.062      0.173      0.146
+=================================================== ========== ========== ==========
+
+The earliest 1% (up to 2.332 ns) lie in the south-west quadrant, beside ``u_post0`` and the
+input banks, where the tiles hold few registers. 52 of them are ungated, 29 are behind
+``_349805_`` (2.287 to 2.306 ns), and the rest behind other small gates. The earliest three
+(``u_post0.rdata``, 2.162 ns) are the only registers of their tile. A 16-node buffer at buf_2
+drives 408 um to a second-level cluster of one load (buf_2) and a first-level cluster of three
+(buf_4). Most of the earliest 2% sit in branches in which every driver has the smallest size
+that the pass allowed (buf_2, and buf_4 for drivers of registers), so the pass had no step
+left. A few branches stayed above it, such as ``clkbuf_core_g56_trunk_4`` (buf_4 with three
+buf_16 stages below it, 38 registers 0.13 to 0.19 ns early). The pass takes two steps at once
+where a branch is 0.2 ns early and takes both back when they overshoot, after which the branch
+is frozen, so the single step between is never tried. This was read from the sizes in the
+database and not traced round by round.
+
+The ``clk_core`` pin sits at x 1,932 um in the north gap (x 1,241 to 2,097 um), and its trunk
+to the core centre (1,118, 860 um) is 1,657 um long in four buf_16 stages, 0.94 ns at the
+centre. With the clock and reset pins at the west end of the gap (about x 1,266 um) the run
+would be about 1,000 um in two stages, estimated at 0.64 ns, so every clock pin would arrive
+about 0.3 ns earlier. Every register has the same trunk in front of it, so the register
+spread would not change. Since routing already takes about 0.25 ns off the insertion and the
+pin move reruns floorplan and placement, the pins were left where they are.
+
+Change
+~~~~~~
+
+- A buf_8 node buffer of a gate at the centre drives the first half of its run to the
+  quadrant node, 490 um, and its repeater the second half. On the latest path above, the
+  buf_8 stage, the repeater and the quadrant node buffer now take 0.698 ns instead of 0.754.
+- The sizing pass may take every driver other than a driver of registers down to buf_1. A
+  buf_1 step is taken back where the slew at its loads passes 0.6 ns. The tree ends with 66
+  buf_1, the worst slew behind one is 0.50 ns at slow, and ``u_check0``'s SRAM buffer is one
+  of them.
+- A double step that overshoots is cut to a single step and timed again before it is taken
+  back and frozen.
+
+Two variants were tried first with the trunk script alone on flow13's placement, in a
+single-threaded session with both corners and the flow's wire values, and read by a short
+script of their own with the parasitics of ``scripts/measure_targets.tcl``. A buf_16 head
+beside every gate with two node buffers, with buf_16 node buffers, put the latest registers at
+2.678 ns (registers 2.257 to 2.678 ns), because the head added a stage of 0.18 ns that the
+faster runs did not win back, so it was dropped. The buf_1 step alone gave 2.205 to 2.578 ns.
+
+Results
+~~~~~~~
+
+The tree stage took 1,178 s at 6 threads, 968 s of it in the trunk script (16 rounds of the
+pass). ``scripts/measure_targets.tcl`` on its database:
+
+.. code-block:: text
+
+   clock     corner   pins     min    mean     max    skew
+   clk_core  slow   12773   2.159   2.421   2.518   0.359
+   clk_core  slow   12766   2.186   2.421   2.518   0.332 (registers only)
+   info aims: clk_core latest pin 2.518 ns against at most 2.5 (missed), register skew 0.332 ns against at most 0.35 (met)
+   clk_core  fast   12773   1.196   1.346   1.495   0.299
+   clk_core  fast   12766   1.217   1.346   1.495   0.278 (registers only)
+
+=============================== ===================== ===================== =====================
+Figure                          Flow12                Flow13                h7
+=============================== ===================== ===================== =====================
+All pins, slow (ns)             2.017 / 2.369 / 2.623 2.140 / 2.442 / 2.578 2.159 / 2.421 / 2.518
+Spread over all pins, slow (ns) 0.607                 0.438                 0.359
+Registers, slow (ns)            2.119 / 2.370 / 2.623 2.162 / 2.442 / 2.578 2.186 / 2.421 / 2.518
+Register spread, slow (ns)      0.504                 0.416                 0.332
+Register spread, fast (ns)      0.580                 0.282                 0.278
+SRAM less capture, slow (ns)    -0.356 to -0.003      -0.325 to +0.028      -0.294 to +0.005
+Setup / hold before repair (ns) -0.842 / -0.395       -1.444 / -0.546       -1.420 / -0.504
+Setup / hold after repair (ns)  -0.274 / +0.049       +0.091 / +0.050       +0.054 / +0.048
+Repair buffers / hold buffers   52 / 1,031            112 / 553             103 / 1,030
+Slew misses after repair        not read              3                     2
+=============================== ===================== ===================== =====================
+
+The register spread meets 0.35 ns at the tree stage. The latest pin misses 2.5 ns by 0.018
+ns, and the latest 1% (2.499 to 2.518 ns) are again behind ``_349960_`` and ``_350010_``, now
+held by the quadrant node's run to the 16-node, which ends on six to eight buf_16 inputs
+(0.118 ns of wire, 0.245 ns of slew). The earliest are the same three ``u_post0.rdata``
+registers at 2.186 ns, with both of their upper buffers at buf_1. The SRAMs arrive 0.005 ns
+after to 0.294 ns ahead of their capture registers, against 0.2 ns ahead. The two slew misses
+are the address pins of ``u_check1`` (0.39 against 0.38 ns), as in flow13 and h6f, and no
+tree net drives more than eight loads (seven on the port). The repair added 477 more hold
+buffers than on flow13's tree.
+
+Not measured
+~~~~~~~~~~~~
+
+- Global route, detailed route, extraction and sign-off were not run on this tree, so its
+  routed spread, the port-skew bar and sign-off's clock slew at the typical corner were not
+  judged. On t2 routing made the tree 0.25 ns faster and 0.12 ns wider, which would take the
+  register spread past 0.35 ns again.
+- The slew misses were read in a session of their own (``report_check_types``) with the
+  flow's wire values and both corners, not by sign-off.
+- The pin move was estimated from the stage delays of flow13's trunk and not built.
+- The cause of the remaining early branches (frozen steps) was read from the final sizes.
+- Flow12's rows come from ``scripts/measure_targets.tcl`` and its own tree-stage log,
+  read in place.
+- Why the repair needed 477 more hold buffers than on flow13's tree was not traced.
+
