@@ -609,3 +609,28 @@ Not measured
   read in place.
 - Why the repair needed 477 more hold buffers than on flow13's tree was not traced.
 
+
+Global route of h7
+~~~~~~~~~~~~~~~~~~
+
+Tree h7 went on to the flow's global-route stage (``make gds BUILD=build/flow NUM_CORES=6`` in
+the clone of branch ``tree-h7``), which stopped after its 30 extra iterations:
+
+.. code-block:: text
+
+   Metal4          698478        192961           27.63%             0 /  2 / 26
+   Metal5          854510        252361           29.53%             1 /  0 /  1
+   Total          2340579        927267           39.62%             1 /  2 / 27
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+After five iterations the congested gcells lay over ``u_input1`` (x 0 to 600 um, y 690 to
+810 um), and the last one left is at the east mouth of the input channel (x 598 to 605 um,
+y 842 to 850 um), where nine clock and data nets share 20 tracks. This is the class of flow8:
+nets that must cross an input bank upright, where no layer runs upright over the SRAMs. Tree
+h7 has 96 clock cells in the input banks' area (x below 640 um, y 680 to 1,010 um), where
+flow13 has 61. The new ones are the repeaters that split the centre gates' runs, such as
+``clkbuf_core_g184_trunk_5`` (buf_16 at 612, 835 um) and ``clkbuf_core_g183_trunk_4`` (buf_8
+at 624, 824 um): the midpoint of a run from the centre to the south-west quadrant falls in
+the channel's mouth. A fix would hold the split repeaters out of the banks' area and the
+channel, as the input-channel blockage holds the logic. It was not tried, so h7 has no routed
+figures, and its register spread of 0.332 ns stands at the tree stage only.

@@ -44,7 +44,7 @@ flow10     caab65f ECO round 1 +0.154    0           -0.046      0 (GRT)        
 flow10     caab65f ECO round 2 +0.154    0           -0.030      0 (GRT)        0     1,522,879    2235.84 x 1719.90
 flow10b    7c88591 ECO round 3 +0.154    0           +0.051      0 (GRT)        0     1,522,879    2235.84 x 1719.90
 flow13     d2a11c5 clock tree  +0.091    n/a         +0.050      0 (GRT)        none  1,522,879    2235.84 x 1719.90
-tree h7    2fd9a8b clock tree  +0.054    n/a         +0.048      n/a            none  1,522,879    2235.84 x 1719.90
+tree h7    2fd9a8b clock tree  +0.054    n/a         +0.048      27 (GRT)       none  1,522,879    2235.84 x 1719.90
 ========== ======= =========== ========= =========== =========== ============== ===== ============ ============================
 
 The routed row is signoff's timing with extracted parasitics (slow corner for setup, the
