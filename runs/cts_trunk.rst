@@ -625,7 +625,7 @@ the clone of branch ``tree-h7``), which stopped after its 30 extra iterations:
 
 After five iterations the congested gcells lay over ``u_input1`` (x 0 to 600 um, y 690 to
 810 um), and the last one left is at the east mouth of the input channel (x 598 to 605 um,
-y 842 to 850 um), where nine clock and data nets share 20 tracks. This is the class of flow8:
+y 842 to 850 um), where 21 nets, five of them trunk nets of the tree, ask for 20 tracks. This is the class of flow8:
 nets that must cross an input bank upright, where no layer runs upright over the SRAMs. Tree
 h7 has 96 clock cells in the input banks' area (x below 640 um, y 680 to 1,010 um), where
 flow13 has 61. The new ones are the repeaters that split the centre gates' runs, such as
