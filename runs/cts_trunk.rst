@@ -634,3 +634,29 @@ at 624, 824 um): the midpoint of a run from the centre to the south-west quadran
 the channel's mouth. A fix would hold the split repeaters out of the banks' area and the
 channel, as the input-channel blockage holds the logic. It was not tried, so h7 has no routed
 figures, and its register spread of 0.332 ns stands at the tree stage only.
+
+Tree h7b
+~~~~~~~~
+
+Commit 3ea748e on branch ``tree-h7`` gives each split repeater the other L of its run where
+the first midpoint lies within 60 um of an SRAM, and leaves the run whole where both do. The
+script's log shows the repeaters at (1,610, 860), (1,056, 435) and (1,055, 1,284) um, and 60
+clock cells in the input banks' area, as on flow13. ``make gds BUILD=build/flow NUM_CORES=6``
+in the clone of the branch reran the tree stage and global route on flow12's placement:
+
+=========================================== ===================== =====================
+Figure                                      h7                    h7b
+=========================================== ===================== =====================
+clk_core at slow, all pins, min/mean/max    2.159 / 2.421 / 2.518 2.145 / 2.417 / 2.536
+Spread, all pins / registers only           0.359 / 0.332 ns      0.391 / 0.348 ns
+clk_core at fast, all pins, max / spread    1.495 / 0.299 ns      1.495 / 0.307 ns
+Tree stage after repair, setup / hold       +0.054 / +0.048 ns    +0.052 / +0.043 ns
+Tree stage hold buffers                     1,030                 1,005
+Global route overflow                       27                    0
+Routing usage                               39.62%                39.47%
+Repair at global route, setup / hold (end)  not reached           +0.019 / +0.050 ns
+=========================================== ===================== =====================
+
+The tree stage meets the register skew aim by 2 ps and misses the latest pin by 0.036 ns.
+Global route has no overflow, and its repair ended 38 endpoints short of the 0.1 ns setup
+margin, at +0.019 ns (``u_turbo.u_siso.u_llr.tree1[214]``).

@@ -45,6 +45,7 @@ flow10     caab65f ECO round 2 +0.154    0           -0.030      0 (GRT)        
 flow10b    7c88591 ECO round 3 +0.154    0           +0.051      0 (GRT)        0     1,522,879    2235.84 x 1719.90
 flow13     d2a11c5 clock tree  +0.091    n/a         +0.050      0 (GRT)        none  1,522,879    2235.84 x 1719.90
 tree h7    2fd9a8b clock tree  +0.054    n/a         +0.048      27 (GRT)       none  1,522,879    2235.84 x 1719.90
+tree h7b   3ea748e clock tree  +0.052    n/a         +0.043      0 (GRT)        none  1,522,879    2235.84 x 1719.90
 ========== ======= =========== ========= =========== =========== ============== ===== ============ ============================
 
 The routed row is signoff's timing with extracted parasitics (slow corner for setup, the
@@ -60,7 +61,7 @@ stage and global route of the one-gate RTL), and :doc:`flow10` (flow10, the one-
 ``make signoff``, flow10b, its third ECO round and sign-off, and flow11, its placement with the input channel at 15%). Tree h6f, the tree
 stage on flow11's placement with each larger gate on its own copy of the H-tree (branch
 ``tree-h6``), is in :doc:`cts_trunk`, as is flow13, trunk h6 on flow12's placement to global route (branch
-``tree-h6b``), and tree h7, the tree stage on flow12's placement with the sizing pass of branch
+``tree-h6b``), and trees h7 and h7b, the tree stage on flow12's placement with the sizing pass of branch
 ``tree-h7``. The synthesis trials for sign-off's RTL comparison are in
 :doc:`rtl_trials`, and the first hand-off views with their checks, made on flow6's ``eco3``
 and flow7's routed block, in :doc:`views_flow6`. The proofs of the mutants that sign-off's
