@@ -660,3 +660,26 @@ Repair at global route, setup / hold (end)  not reached           +0.019 / +0.05
 The tree stage meets the register skew aim by 2 ps and misses the latest pin by 0.036 ns.
 Global route has no overflow, and its repair ended 38 endpoints short of the 0.1 ns setup
 margin, at +0.019 ns (``u_turbo.u_siso.u_llr.tree1[214]``).
+
+Detailed routing went on to the routed block with no violations (``make gds``, at 6 threads,
+without the ECO stage), and ``scripts/measure_targets.tcl`` read it with the flow's
+extraction (``6_final.spef``), beside flow12's final block (main's trunk, after its three ECO
+rounds):
+
+=========================================== ===================== =====================
+clk_core at slow, flow's extraction         Flow12 ``eco3``       h7b routed
+=========================================== ===================== =====================
+All pins, min / mean / max                  1.678 / 2.000 / 2.594 1.907 / 2.181 / 2.927
+Register skew                               0.863 ns              1.021 ns
+98% of all pins within                      1.824 to 2.204 ns     2.078 to 2.301 ns
+99% of all pins within                      1.815 to 2.229 ns     2.060 to 2.320 ns
+Latest pins                                 input channel's tap   input channel's tap
+=========================================== ===================== =====================
+
+On routed wires h7b keeps 98% of the pins within 0.223 ns, against 0.380 ns on main's trunk,
+but the input channel's tap (``clkbuf_core_tap547_*``) clocks ``u_input1.rdata`` and
+``u_ldpc.u_copy.in0_addr`` and ``in1_addr`` up to 2.927 ns. The tap's nets reach the channel
+round the banks, and the script times them on Steiner estimates, so every trunk of this
+record meets its tree-stage figures in the core and misses them at that one tap once routed.
+The tap's branch must be built for its routed detour, or be driven from the channel's east
+mouth, before either aim can be met. Not run on h7b: the ECO stage and sign-off.

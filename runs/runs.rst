@@ -46,6 +46,7 @@ flow10b    7c88591 ECO round 3 +0.154    0           +0.051      0 (GRT)        
 flow13     d2a11c5 clock tree  +0.091    n/a         +0.050      0 (GRT)        none  1,522,879    2235.84 x 1719.90
 tree h7    2fd9a8b clock tree  +0.054    n/a         +0.048      27 (GRT)       none  1,522,879    2235.84 x 1719.90
 tree h7b   3ea748e clock tree  +0.052    n/a         +0.043      0 (GRT)        none  1,522,879    2235.84 x 1719.90
+tree h7b   3ea748e routed      n/m       n/m         n/m         0 (GRT)        0     1,522,879    2235.84 x 1719.90
 ========== ======= =========== ========= =========== =========== ============== ===== ============ ============================
 
 The routed row is signoff's timing with extracted parasitics (slow corner for setup, the
