@@ -163,5 +163,5 @@ Not run
 
 - The project's own checks (views, scan shift, four-state reset, targets) had started after
   flow10b's sign-off when the machine was restarted, and their result was lost with the
-  build folder. Flow12 repeats the whole of ``make signoff`` from a clean clone of main.
+  build folder. Flow12 repeated the whole of ``make signoff`` from a clean clone of main (:doc:`flow12`).
 - No run of this record was repeated at another thread count.
