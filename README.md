@@ -40,6 +40,14 @@ CI passed on a clean clone of commit cfeda33, with an empty HOME, in 1,738 s whi
 | Recursion loops | positive slack at both corners | all positive at both corners on the final block with sign-off's extraction; worst turbo_backward +0.221 ns at slow | flow12 eco3 loop report |
 | Bit-exact against the model | every code and rate | signoff `bench`, `rtl` and `gatesim`: pass; coverage 99.15% of lines, 98.50% of branches; mutants 93.3% (control logic 80%), with six survivors, one proved equivalent with sby and five undecided (`runs/mutants.rst`) | flow12, signoff |
 
+## Open items and weaknesses
+
+- The clock aims of the closure issue (pending row `clock_tree_aims`): the input channel's tap is late on routed wires on every trunk tried, and the trunk from the clk_core pin to the centre is long.
+- The tree script and the ECO rounds time the nets that they change on Steiner estimates, which read optimistic on nets that detour round an SRAM. Flow10's second round missed hold by 0.030 ns at `u_input1` that way, which the third round mended (`runs/flow10.rst`).
+- Five mutants that the bench leaves alive are undecided by sby after 1800 s each and stand as argued (`runs/mutants.rst`). Sign-off's `rtl` check rests 18 of 41,123 compare points on 20,000 random cycles, as its note says.
+- `doc/integration.rst` describes release 1.0's views. Main's views are made by `make views` and were checked in flow12, but no release has been cut from main.
+- Trunks h6, h7 and h7b are on branches `tree-h6b` and `tree-h7` and were not taken through `make signoff`.
+
 ## Layout of the repository
 
 | Folder | Contents |
