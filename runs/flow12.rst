@@ -2,7 +2,7 @@ Flow12
 ======
 
 Flow12 is ``make signoff BUILD=build/flow NUM_CORES=8 SIGNOFF_FLAGS=--record`` from a clean
-clone of commit e4e3431, with an empty build folder, from 10:13 at 8 threads, SIGNOFF PASS at 17:13 and the views at 17:25. It
+clone of commit e4e3431, with an empty build folder, from 10:13 to 17:35 at 8 threads, with SIGNOFF PASS at 17:13. It
 built the block from synthesis to the final block ``eco3`` through the three ECO rounds, ran
 ``signoff`` on it and then the project's own checks. Other runs shared the machine's 15 cores
 for most of its time (flow13, trees h7 and h7b, and CI).
@@ -28,6 +28,7 @@ ECO round 2              14:54      its reading of ``eco2``: setup +0.154 ns, ho
 ECO round 3              15:30      ``eco3``
 sign-off                 17:13      SIGNOFF PASS
 views                    17:25      all view checks pass
+own checks               17:35      scan shift, reset and targets pass; exit status 0
 ======================== ========== ========================================================
 
 Sign-off
@@ -91,8 +92,7 @@ same clone, with these results:
 
 Every recursion loop of the loop report has positive slack at both corners, the least being
 ``turbo_backward`` at +0.221 ns at slow. After the views, ``make signoff`` went on to repeat
-the scan shift, reset and target checks; their run beside sign-off, above, had passed on the same block, and the repeat had not
-ended when this record was written.
+the scan shift, reset and target checks; all three passed again, and ``make`` ended with exit status 0 at 17:35.
 
 Clock aims on the final block
 -----------------------------

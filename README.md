@@ -4,7 +4,7 @@
 
 ![Routed layout of flow12, the block of record on main (byte for byte the picture of flow10b's final block)](runs/route_flow10.png)
 
-`signoff` gives SIGNOFF PASS for the block on main, and the project's own checks pass on it, but the block is not signed off by the closure issue's terms, because its clock aims are missed (see below and the pending row `clock_tree_aims`). Flow12, `make signoff BUILD=build/flow NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean clone of commit e4e3431, built the block from synthesis through three ECO rounds to the final block `eco3`, gave SIGNOFF PASS for `fec_decoder` (29 checks pass, none open, 5 not applicable), and passed the hand-off views with their checks (`runs/flow12.rst`). The scan shift, the four-state reset check and the target measurement passed on the same final block in a run of their own beside sign-off; `make signoff`'s repeat of them was still running when this README was written. The figures in this README come from that run unless a row names another. Every stage of flow12 matched flow10 and flow10b, the earlier run of the same flow that went on from a stopped run (`runs/flow10.rst`), to the last printed figure. The commits after e4e3431 add records, documents and a registers-only row to the target measurement, none of which the flow reads.
+`signoff` gives SIGNOFF PASS for the block on main, and the project's own checks pass on it, but the block is not signed off by the closure issue's terms, because its clock aims are missed (see below and the pending row `clock_tree_aims`). Flow12, `make signoff BUILD=build/flow NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean clone of commit e4e3431, built the block from synthesis through three ECO rounds to the final block `eco3`, gave SIGNOFF PASS for `fec_decoder` (29 checks pass, none open, 5 not applicable), and passed the hand-off views with their checks (`runs/flow12.rst`). `make signoff` then passed the scan shift, the four-state reset check and the target measurement, and ended with exit status 0 at 17:35, 7 h 22 min after it started. The figures in this README come from that run unless a row names another. Every stage of flow12 matched flow10 and flow10b, the earlier run of the same flow that went on from a stopped run (`runs/flow10.rst`), to the last printed figure. The commits after e4e3431 add records, documents and a registers-only row to the target measurement, none of which the flow reads.
 
 Release 1.0 (tag `v1.0`, flow7, `runs/flow7.rst`, `doc/release.rst`) is the frozen RTL with the stock clock tree, and its hand-off views are the ones described in `doc/integration.rst`. Main differs from it by four changes, all in flow10 and flow12:
 
@@ -80,4 +80,4 @@ bash .ci/run
 
 It runs `signoff run signoff/fec_decoder.toml --only lock,design,bench,coverage,mutants`, the flow through legal placement with its checks (`make ci-flow`), the check that no register sits behind two clock gates on the synthesized netlist (`make clock-gates`), `signoff run --early` on that placement (`make early`) and the floorplan and scan check with the frozen outline (`make check-floorplan`). A clean clone of commit cfeda33 with an empty HOME passed it in 1,738 s beside a flow run (1,304 s on an idle machine at commit 78abb8f).
 
-`make signoff` builds the block from synthesis to GDS, runs the ECO stage (`make eco`), and then runs `signoff` and the project's own checks on the final block: the hand-off views (`make views`: GDS, LEF, Liberty and SPEF by corner, netlist, one SDC a mode with literal figures, and the loop report, all from sign-off's extraction, with a check of the layout views and of each SDC against sign-off's slacks), the scan shift check, the four-state reset check and the target measurement. `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`. The ECO stage is three rounds on the routed database (`flow/eco.tcl` with `eco_ties.tcl`, `eco_limits.tcl` and `eco_clock_slew.tcl`); each starts from `signoff`'s own extraction of the block before it (`signoff run --only parasitics,slack,electrical,clocks`) and writes a flow variant, `eco`, `eco2` and then `eco3`, the final block. Flow12 took 7 h from a clean clone to the end of sign-off at 8 threads while other runs shared the machine (about 5 h 15 min for flow10 and flow10b, `runs/flow10.rst`); `signoff` with DRC needs about 20 GB. `make bad-inputs` runs each of the project's own checks on a planted fault, which it must fail. `make proofs` runs sby on the mutants that the bench leaves alive (`runs/mutants.rst`). `make rc-calibration` fits the flow's wire RC (`flow/parasitics.tcl`) to sign-off's extraction of the routed block and sets the flow's timing at global route beside sign-off's (`runs/rc_calibration.rst`).
+`make signoff` builds the block from synthesis to GDS, runs the ECO stage (`make eco`), and then runs `signoff` and the project's own checks on the final block: the hand-off views (`make views`: GDS, LEF, Liberty and SPEF by corner, netlist, one SDC a mode with literal figures, and the loop report, all from sign-off's extraction, with a check of the layout views and of each SDC against sign-off's slacks), the scan shift check, the four-state reset check and the target measurement. `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`. The ECO stage is three rounds on the routed database (`flow/eco.tcl` with `eco_ties.tcl`, `eco_limits.tcl` and `eco_clock_slew.tcl`); each starts from `signoff`'s own extraction of the block before it (`signoff run --only parasitics,slack,electrical,clocks`) and writes a flow variant, `eco`, `eco2` and then `eco3`, the final block. Flow12 took 7 h from a clean clone to the end of sign-off and 7 h 22 min to the end of its own checks, at 8 threads while other runs shared the machine (about 5 h 15 min for flow10 and flow10b, `runs/flow10.rst`); `signoff` with DRC needs about 20 GB. `make bad-inputs` runs each of the project's own checks on a planted fault, which it must fail. `make proofs` runs sby on the mutants that the bench leaves alive (`runs/mutants.rst`). `make rc-calibration` fits the flow's wire RC (`flow/parasitics.tcl`) to sign-off's extraction of the routed block and sets the flow's timing at global route beside sign-off's (`runs/rc_calibration.rst`).
