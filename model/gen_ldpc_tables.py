@@ -10,14 +10,26 @@ import ldpc_schedule_model as schedule  # noqa: E402
 DEFAULT_OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "ldpc_tables_pkg.sv")
 
 
-def case_function(lines, name, width, arguments, key, entries):
+def last_layers(plan):
+    """Last layer of an iteration that reaches each sub-column."""
+    last = {}
+    for layer, terms in enumerate(plan.code_layers):
+        for subcolumn, _ in terms:
+            last[subcolumn] = layer
+    return last
+
+
+def case_function(lines, name, width, arguments, key, entries, hexadecimal=False):
     key_width, key_value = key
     lines.append("  function automatic logic [%d:0] %s(%s);" % (width - 1, name, arguments))
     lines.append("    logic [%d:0] key;" % (key_width - 1))
     lines.append("    key = %s;" % key_value)
     lines.append("    case (key)")
     for key, value in entries:
-        lines.append("      %s: %s = %d'd%d;" % (key, name, width, value))
+        if hexadecimal:
+            lines.append("      %s: %s = %d'h%x;" % (key, name, width, value))
+        else:
+            lines.append("      %s: %s = %d'd%d;" % (key, name, width, value))
     lines.append("      default: %s = '0;" % name)
     lines.append("    endcase")
     lines.append("  endfunction")
@@ -60,12 +72,13 @@ def generate(plans):
 
     entries = []
     for p in plans:
+        last = last_layers(p)
         for layer, order in enumerate(p.order):
             for index, (subcolumn, shift) in enumerate(order):
-                value = (p.offset[subcolumn] << 13) | (subcolumn << 7) | shift
+                value = (int(last[subcolumn] == layer) << 14) | (p.offset[subcolumn] << 13) | (subcolumn << 7) | shift
                 entries.append(("{2'd%d, 4'd%d, 5'd%d}" % (p.rate_index, layer, index), value))
-    lines.append("  // edges in processing order as {bank offset, sub-column, shift}")
-    case_function(lines, "edge_entry", 14,
+    lines.append("  // edges in processing order as {last layer of the sub-column, bank offset, sub-column, shift}")
+    case_function(lines, "edge_entry", 15,
                   "input logic [1:0] rate, input logic [3:0] layer, input logic [4:0] index",
                   (11, "{rate, layer, index}"), entries)
 
@@ -77,6 +90,19 @@ def generate(plans):
     lines.append("  // bank offset of each sub-column")
     case_function(lines, "subcolumn_offset", 1, "input logic [1:0] rate, input logic [5:0] subcolumn",
                   (8, "{rate, subcolumn}"), entries)
+
+    entries = []
+    for p in plans:
+        for subcolumn in range(p.subcolumns):
+            value = 0
+            for layer, terms in enumerate(p.code_layers):
+                for term_subcolumn, shift in terms:
+                    if term_subcolumn == subcolumn:
+                        value |= (0x80 | shift) << (8 * layer)
+            entries.append(("{2'd%d, 6'd%d}" % (p.rate_index, subcolumn), value))
+    lines.append("  // {meets the layer, shift} of a sub-column in each layer, layer 0 in the low byte")
+    case_function(lines, "check_shifts", 96, "input logic [1:0] rate, input logic [5:0] subcolumn",
+                  (8, "{rate, subcolumn}"), entries, hexadecimal=True)
 
     lines.append("endpackage")
     return "\n".join(lines) + "\n"

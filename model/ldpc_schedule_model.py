@@ -37,8 +37,10 @@ WRITE = 7
 COPY_FIRST_DECISION = 2
 COPY_DONE_TO_DECODE = 1
 BEGIN_TO_READ = 4
-KILL_MARGIN = 2
-DECODE_END_TO_OUTPUT = 1
+# the syndrome of an iteration is complete four cycles after its last report, so the next
+# iteration's first write keeps six cycles clear of that report
+KILL_MARGIN = 6
+DECODE_END_TO_OUTPUT = 5
 
 
 def write_latency(degree):

@@ -1,4 +1,6 @@
-module ldpc_decoder (
+module ldpc_decoder
+  import ldpc_tables_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -73,6 +75,7 @@ module ldpc_decoder (
     logic       iteration_last;
     logic       first_iteration;
     logic [7:0] row;
+    logic       final_write;
   } token_t;
 
   localparam int STAGES = 25;
@@ -132,17 +135,31 @@ module ldpc_decoder (
   logic [63:0] rotated_write;
 
   // stopping rule
-  logic [1:0] dirty;
-  logic [7:0] lane_syndrome_fail;
-  logic [7:0] lane_changed;
-  logic       syndrome_any;
-  logic       changed_any;
   logic       decision;
-  logic       clean_now;
+  logic [3:0] decision_delay;
+  logic [3:0] decision_tag;
   logic [3:0] iterations_run;
   logic       clean;
   logic       kill;
   logic       kill_tag;
+
+  // syndrome of the hard decisions
+  logic                   flip_valid;
+  logic [7:0]             flip_signs;
+  logic [7:0]             flip_address;
+  logic                   flip_bank;
+  logic [2:0]             flip_rotation;
+  logic [5:0]             flip_subcolumn;
+  logic [3:0]             flip_word;
+  logic [95:0]            flip_shifts;
+  logic [11:0]            toggle_enable_next;
+  logic [11:0][3:0]       toggle_group_next;
+  logic [11:0][7:0]       toggle_signs_next;
+  logic [11:0]            toggle_enable;
+  logic [11:0][3:0]       toggle_group;
+  logic [11:0][7:0]       toggle_signs;
+  logic [11:0][15:0][7:0] parity;
+  logic                   syndrome_zero;
 
   // check messages
   logic [7:0][4:0]  old_offset1;
@@ -172,6 +189,10 @@ module ldpc_decoder (
   logic [63:0]  post_wdata;
 
   logic [7:0] lane_enable;
+
+  // posterior requests
+  logic       write_live;
+  logic       read_live;
 
   function automatic logic killed(input logic live, input logic tag, input logic kill_now, input logic dead_tag);
     killed = ~live | (kill_now & (tag == dead_tag));
@@ -281,6 +302,7 @@ module ldpc_decoder (
     .read_iteration_last  (schedule_token.iteration_last),
     .read_first_iteration (schedule_token.first_iteration),
     .read_row             (schedule_token.row),
+    .read_final_write     (schedule_token.final_write),
     .check_read           (check_read),
     .check_address        (check_address)
   );
@@ -404,11 +426,8 @@ module ldpc_decoder (
       .old_upper_load   (old_upper_load),
       .old_upper_signs  (old_upper_signs[l]),
       .old_upper_mask   (old_upper_mask),
-      .subtract_first   (tokens[3].first),
-      .subtract_last    (tokens[3].last),
       .subtract_edge    (tokens[3].edge_index),
       .posterior        (lane_posteriors[8 * l +: 8]),
-      .syndrome_fail    (lane_syndrome_fail[l]),
       .minimum_first    (tokens[5].first),
       .minimum_last     (tokens[5].last & valid[5]),
       .minimum_edge     (tokens[5].edge_index),
@@ -416,7 +435,6 @@ module ldpc_decoder (
       .update_edge      (update_edge),
       .write_odd        (write_hit[0]),
       .posterior_out    (lane_results[8 * l +: 8]),
-      .decision_changed (lane_changed[l]),
       .result_offset1      (result_offset1[l]),
       .result_offset2      (result_offset2[l]),
       .result_index     (result_index[l]),
@@ -430,36 +448,142 @@ module ldpc_decoder (
     .data_out (rotated_write)
   );
 
-  // stopping rule, evaluated as the iteration runs
-  assign syndrome_any = valid[3] & (|lane_syndrome_fail);
-  assign changed_any = report_any & (|lane_changed);
-  assign decision = report_any & report_token.iteration_last;
-  assign clean_now = ~(dirty[report_token.tag] | changed_any);
-  assign kill = decision & ((iterations_run + 4'd1 == iteration_limit) | (early_stop & clean_now));
-  assign kill_tag = ~report_token.tag;
+  // syndrome of the hard decisions after each iteration
+  // The last write of a sub-column in an iteration gives its final hard decisions, so each
+  // such write flips the parity of every check that the eight variables meet, in all layers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flip_valid <= 1'b0;
+    end else begin
+      flip_valid <= write_live & write_token.final_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 8; l++) begin
+      flip_signs[l] <= lane_results[8 * l + 7];
+    end
+    flip_address <= write_token.address;
+    flip_bank <= write_token.bank;
+    flip_rotation <= write_token.rotation;
+  end
+
+  always_comb begin
+    case (rate)
+      2'd0: begin
+        flip_subcolumn = {1'b0, flip_address[7:3]};
+        flip_word = {flip_address[2:0], 1'b0};
+      end
+      2'd1: begin
+        flip_subcolumn = flip_address[7:2];
+        flip_word = {1'b0, flip_address[1:0], 1'b0};
+      end
+      default: begin
+        flip_subcolumn = flip_address[6:1];
+        flip_word = {2'b0, flip_address[0], 1'b0};
+      end
+    endcase
+    flip_word[0] = flip_bank ^ subcolumn_offset(rate, flip_subcolumn);
+    flip_shifts = check_shifts(rate, flip_subcolumn);
+  end
+
+  // a check c of a layer is lane c / T of group c % T, and meets variable (c + shift) % S
+  always_comb begin
+    for (int layer = 0; layer < 12; layer++) begin
+      logic [6:0]  shift;
+      logic [3:0]  shift_low;
+      logic [2:0]  shift_high;
+      logic        borrow;
+      logic [2:0]  amount;
+      logic [15:0] doubled;
+
+      shift = flip_shifts[8 * layer +: 7];
+      case (rate)
+        2'd0: begin
+          shift_low = shift[3:0];
+          shift_high = shift[6:4];
+        end
+        2'd1: begin
+          shift_low = {1'b0, shift[2:0]};
+          shift_high = shift[5:3];
+        end
+        default: begin
+          shift_low = {2'b0, shift[1:0]};
+          shift_high = shift[4:2];
+        end
+      endcase
+      borrow = flip_word < shift_low;
+      amount = flip_rotation - shift_high - {2'd0, borrow};
+      doubled = {flip_signs, flip_signs} << amount;
+      toggle_enable_next[layer] = flip_valid & flip_shifts[8 * layer + 7];
+      toggle_group_next[layer] = (flip_word - shift_low) & (4'd15 >> rate);
+      toggle_signs_next[layer] = doubled[15:8];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dirty <= '0;
+      toggle_enable <= '0;
+    end else begin
+      toggle_enable <= toggle_enable_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    toggle_group <= toggle_group_next;
+    toggle_signs <= toggle_signs_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_start | decision_delay[2]) begin
+      parity <= '0;
+    end else begin
+      for (int layer = 0; layer < 12; layer++) begin
+        for (int group = 0; group < 16; group++) begin
+          if (toggle_enable[layer] & (toggle_group[layer] == group[3:0])) begin
+            parity[layer][group] <= parity[layer][group] ^ toggle_signs[layer];
+          end
+        end
+      end
+    end
+  end
+
+  // stopping rule
+  // The last write of an iteration reaches the parities three cycles after its report, and
+  // the decision follows one cycle later. The schedule keeps the next iteration's first write
+  // clear of it.
+  assign decision = report_any & report_token.iteration_last;
+  assign kill = decision_delay[3] & ((iterations_run + 4'd1 == iteration_limit) | (early_stop & syndrome_zero));
+  assign kill_tag = ~decision_tag[3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_delay <= '0;
+    end else begin
+      decision_delay <= {decision_delay[2:0], decision};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decision_tag <= {decision_tag[2:0], report_token.tag};
+    if (decision_delay[2]) begin
+      syndrome_zero <= ~|parity;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       iterations_run <= '0;
       clean <= 1'b0;
       stopping <= 1'b0;
     end else if (copy_start) begin
-      dirty <= '0;
       iterations_run <= '0;
       clean <= 1'b0;
       stopping <= 1'b0;
     end else begin
-      if (syndrome_any) begin
-        dirty[tokens[3].tag] <= 1'b1;
-      end
-      if (changed_any) begin
-        dirty[report_token.tag] <= 1'b1;
-      end
-      if (decision) begin
-        dirty[report_token.tag] <= 1'b0;
+      if (decision_delay[3]) begin
         iterations_run <= iterations_run + 4'd1;
-        clean <= clean_now;
+        clean <= syndrome_zero;
       end
       if (kill) begin
         stopping <= 1'b1;
@@ -509,8 +633,6 @@ module ldpc_decoder (
   assign chk2_wdata = check_wdata[159:128];
 
   // posterior requests; the tables keep a read off the bank written in the same cycle
-  logic       write_live;
-  logic       read_live;
   logic [1:0] request_ce;
   logic [1:0] request_we;
   logic [7:0] request_address [2];

@@ -11,11 +11,8 @@ module ldpc_lane (
   input  logic [17:0] old_upper_signs,
   input  logic [17:0] old_upper_mask,
 
-  input  logic        subtract_first,
-  input  logic        subtract_last,
   input  logic [4:0]  subtract_edge,
   input  logic [7:0]  posterior,
-  output logic        syndrome_fail,
 
   input  logic        minimum_first,
   input  logic        minimum_last,
@@ -25,7 +22,6 @@ module ldpc_lane (
   input  logic [4:0]  update_edge,
   input  logic        write_odd,
   output logic [7:0]  posterior_out,
-  output logic        decision_changed,
 
   output logic [4:0]  result_offset1,
   output logic [4:0]  result_offset2,
@@ -45,16 +41,12 @@ module ldpc_lane (
   logic [8:0]  posterior_wide;
   logic [8:0]  old_wide;
   logic [8:0]  subtract_q;
-  logic        syndrome;
-  logic        syndrome_next;
 
   logic [8:0]  q1;
-  logic        hard1;
   logic [8:0]  q1_abs;
   logic [4:0]  magnitude_next;
 
   logic [8:0]  q2;
-  logic        hard2;
   logic [4:0]  magnitude2;
   logic        negative2;
 
@@ -73,10 +65,8 @@ module ldpc_lane (
 
   logic        result_parity;
 
-  logic [9:0]  delay_line [DELAY];
-  logic [9:0]  tap;
+  logic [8:0]  delay_line [DELAY];
   logic [8:0]  update_q;
-  logic        update_hard;
   logic [4:0]  new_magnitude;
   logic        new_negative;
   logic signed [9:0] sum;
@@ -84,7 +74,6 @@ module ldpc_lane (
 
   logic [7:0]  updated;
   logic [7:0]  updated_late;
-  logic        changed;
 
   // old check message
   always_ff @(posedge clk) begin
@@ -107,15 +96,11 @@ module ldpc_lane (
     posterior_wide = {posterior[7], posterior};
     old_wide = {4'd0, old_magnitude};
     subtract_q = old_negative ? posterior_wide + old_wide : posterior_wide - old_wide;
-    syndrome_next = (subtract_first ? 1'b0 : syndrome) ^ posterior[7];
-    syndrome_fail = subtract_last & syndrome_next;
   end
 
   always_ff @(posedge clk) begin
     if (enable) begin
       q1 <= subtract_q;
-      hard1 <= posterior[7];
-      syndrome <= syndrome_next;
     end
   end
 
@@ -128,7 +113,6 @@ module ldpc_lane (
   always_ff @(posedge clk) begin
     if (enable) begin
       q2 <= q1;
-      hard2 <= hard1;
       magnitude2 <= magnitude_next;
       negative2 <= q1[8];
     end
@@ -177,7 +161,7 @@ module ldpc_lane (
   // q store until the group's minimum is known
   always_ff @(posedge clk) begin
     if (enable) begin
-      delay_line[0] <= {hard2, q2};
+      delay_line[0] <= q2;
       for (int i = 1; i < DELAY; i++) begin
         delay_line[i] <= delay_line[i - 1];
       end
@@ -185,12 +169,10 @@ module ldpc_lane (
   end
 
   always_comb begin
-    tap = ({10{update_tap[0]}} & delay_line[2])
-        | ({10{update_tap[1]}} & delay_line[5])
-        | ({10{update_tap[2]}} & delay_line[9])
-        | ({10{update_tap[3]}} & delay_line[17]);
-    update_q = tap[8:0];
-    update_hard = tap[9];
+    update_q = ({9{update_tap[0]}} & delay_line[2])
+             | ({9{update_tap[1]}} & delay_line[5])
+             | ({9{update_tap[2]}} & delay_line[9])
+             | ({9{update_tap[3]}} & delay_line[17]);
   end
 
   // update
@@ -215,11 +197,9 @@ module ldpc_lane (
     if (enable) begin
       updated <= saturated;
       updated_late <= updated;
-      changed <= saturated[7] ^ update_hard;
     end
   end
 
   assign posterior_out = write_odd ? updated_late : updated;
-  assign decision_changed = changed;
 
 endmodule

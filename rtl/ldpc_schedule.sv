@@ -21,6 +21,7 @@ module ldpc_schedule
   output logic       read_iteration_last,
   output logic       read_first_iteration,
   output logic [7:0] read_row,
+  output logic       read_final_write,
   output logic       check_read,
   output logic [7:0] check_address
 );
@@ -45,7 +46,7 @@ module ldpc_schedule
 
   // lookup stage
   logic        lookup_valid;
-  logic [13:0] lookup_entry;
+  logic [14:0] lookup_entry;
   logic [3:0]  lookup_group;
   logic [4:0]  lookup_edge;
   logic        lookup_first;
@@ -206,6 +207,7 @@ module ldpc_schedule
     read_iteration_last <= lookup_iteration_last;
     read_first_iteration <= lookup_first_iteration;
     read_row <= lookup_row;
+    read_final_write <= lookup_entry[14];
     check_address <= lookup_first ? lookup_row : lookup_row + 8'd1;
   end
 

@@ -27,7 +27,7 @@ verilator --binary --timing -j 2 -O2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-styl
   "$root/tb/unit/ldpc_decoder_tb.sv" > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
 if [ $# -eq 0 ]; then
-  set -- $(cd "$root/tests/cases" && ls ldpc*.len.hex | sed 's/\.len\.hex$//') ldpc12_clean+ldpc45_mix ldpc45_mix+ldpc23_mix
+  set -- $(cd "${LDPC_CASES:-$root/tests/cases}" && ls ldpc*.len.hex | sed 's/\.len\.hex$//') ldpc12_clean+ldpc45_mix ldpc45_mix+ldpc23_mix
 fi
 
 failed=0
@@ -36,7 +36,7 @@ for name in "$@"; do
   log=$build/$name.log
   first=${name%%+*}
   second=${name#"$first"}
-  "$build/ldpc_decoder_tb" +case="$first" ${second:++then=${second#+}} +cases="$root/tests/cases" \
+  "$build/ldpc_decoder_tb" +case="$first" ${second:++then=${second#+}} +cases="${LDPC_CASES:-$root/tests/cases}" \
     ${BACKPRESSURE:++backpressure=$BACKPRESSURE} > "$log" 2>&1 || true
   if grep -q "^PASS" "$log"; then
     passed=$((passed + 1))
