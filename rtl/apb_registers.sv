@@ -245,13 +245,11 @@ module apb_registers (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      codewords     <= '0;
-      converged     <= '0;
-      length_errors <= '0;
-      iterations    <= '0;
-    end else if (take_snapshot) begin
+  // The copies have no reset, so that a read after an apb reset still returns the counts. The
+  // two flip-flops behind take_snapshot are cleared at slightly different moments, so either
+  // reset can pulse it, and the copies do not load while the link reset is asserted.
+  always_ff @(posedge clk) begin
+    if (take_snapshot && link_rst_n) begin
       codewords     <= snapshot_codewords;
       converged     <= snapshot_converged;
       length_errors <= snapshot_length_errors;

@@ -78,14 +78,16 @@ module config_receiver (
     end
   end
 
-  // config_word is held by the apb side from the request toggle until the acknowledge returns
+  // config_word is held by the apb side from the request toggle until the acknowledge returns.
+  // The two flip-flops behind take_config are cleared at slightly different moments, so an apb
+  // reset can pulse it. The fields therefore do not load while the link reset is asserted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_code       <= 2'd0;
       config_ldpc_iter  <= 4'd10;
       config_turbo_iter <= 4'd8;
       config_early_stop <= 1'b1;
-    end else if (take_config) begin
+    end else if (take_config && link_rst_n) begin
       config_code       <= config_word[1:0];
       config_ldpc_iter  <= config_word[5:2];
       config_turbo_iter <= config_word[9:6];
@@ -102,8 +104,9 @@ module config_receiver (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // reset with the flip-flops behind take_clear, so that their reset pulse is never captured
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       counter_clear <= 1'b0;
     end else begin
       counter_clear <= take_clear;

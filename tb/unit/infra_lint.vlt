@@ -8,3 +8,7 @@ lint_off -file "*tb/unit/*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/fec_decoder.sv" -match "*scan_in*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/fec_decoder.sv" -match "*scan_en*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/apb_registers.sv" -match "*apb_wdata*"
+
+// the link reset also blocks loads that its own assertion could pulse
+lint_off -rule SYNCASYNCNET -file "*rtl/apb_registers.sv" -match "*link_rst_n*"
+lint_off -rule SYNCASYNCNET -file "*rtl/config_receiver.sv" -match "*link_rst_n*"
