@@ -158,6 +158,7 @@ module ldpc_decoder
   logic [11:0]            toggle_enable;
   logic [11:0][3:0]       toggle_group;
   logic [11:0][7:0]       toggle_signs;
+  logic [11:0][15:0][7:0] toggle_word;
   logic [11:0][15:0][7:0] parity;
   logic                   syndrome_zero;
 
@@ -534,16 +535,21 @@ module ldpc_decoder
     toggle_signs <= toggle_signs_next;
   end
 
+  // one enable a layer, so that each layer's parities share one clock gate
+  always_comb begin
+    for (int layer = 0; layer < 12; layer++) begin
+      for (int group = 0; group < 16; group++) begin
+        toggle_word[layer][group] = (toggle_group[layer] == group[3:0]) ? toggle_signs[layer] : 8'd0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (copy_start | decision_delay[2]) begin
-      parity <= '0;
-    end else begin
-      for (int layer = 0; layer < 12; layer++) begin
-        for (int group = 0; group < 16; group++) begin
-          if (toggle_enable[layer] & (toggle_group[layer] == group[3:0])) begin
-            parity[layer][group] <= parity[layer][group] ^ toggle_signs[layer];
-          end
-        end
+    for (int layer = 0; layer < 12; layer++) begin
+      if (copy_start | decision_delay[2]) begin
+        parity[layer] <= '0;
+      end else if (toggle_enable[layer]) begin
+        parity[layer] <= parity[layer] ^ toggle_word[layer];
       end
     end
   end
