@@ -22,6 +22,14 @@ def channel_llrs(bits, ebn0_db, rate, seed, scale=4.0):
     return np.clip(q, LLR_MIN, LLR_MAX).astype(np.int64)
 
 
+def noise_llrs(bits, sigma, seed, amplitude=4.0):
+    """Return 5-bit LLRs round(amplitude (1 - 2 c) + sigma n), with n a standard normal sample."""
+    rng = np.random.default_rng(seed)
+    x = amplitude * (1.0 - 2.0 * np.asarray(bits, dtype=np.float64))
+    q = np.rint(x + sigma * rng.standard_normal(x.shape))
+    return np.clip(q, LLR_MIN, LLR_MAX).astype(np.int64)
+
+
 def pack_beats(llrs, last_flags=True):
     """Pack LLRs four to a beat, the earliest in bits [4:0]; bit 20 marks the last beat."""
     llrs = list(llrs)

@@ -8,7 +8,7 @@ import zlib
 import numpy as np
 
 import ccsds_ldpc
-from channel import LLR_MAX, LLR_MIN, channel_llrs
+from channel import LLR_MAX, LLR_MIN, channel_llrs, noise_llrs
 
 POSTERIOR_MAX = 127
 MAGNITUDE_MAX = 31
@@ -17,13 +17,21 @@ MAGNITUDE_MAX = 31
 # entry, because the encoder and the decoder are both built from the same tables.
 GENERATOR_CRC = (0x1597B6F6, 0xBCCBA8D0, 0x452FE118)
 
+# noise sigma of the stopping rule check by rate index, so that some words stop at once, some
+# late and some never
+STOPPING_SIGMA = ((1.0, 1.5, 2.0, 2.5, 3.0), (1.0, 1.5, 2.0), (1.0, 1.3, 1.5))
+
 
 def decode(llrs, rate_index, iter_max=10, early_stop=True, trace=None):
     """Decode the n channel LLRs of one codeword.
 
-    Returns the 1024 decoded bits, the number of iterations run and whether the last
-    iteration was clean. trace, when given, is called as trace(iteration, layer, posteriors)
-    after every layer, with iteration counting from 1 and a copy of all N posteriors.
+    After every iteration the hard decisions of all N variables (posterior < 0, punctured ones
+    included) are checked against every check of H. With early_stop, decoding ends after the
+    first iteration whose hard decisions have a zero syndrome, or at iter_max. Returns the 1024
+    decoded bits, the number of iterations run and syndrome_ok, whether the hard decisions after
+    the last iteration have a zero syndrome. trace, when given, is called as
+    trace(iteration, layer, posteriors) after every layer, with iteration counting from 1 and a
+    copy of all N posteriors.
     """
     code = ccsds_ldpc.code(rate_index)
     llrs = np.asarray(llrs, dtype=np.int64)
@@ -38,13 +46,11 @@ def decode(llrs, rate_index, iter_max=10, early_stop=True, trace=None):
     rows = np.arange(code.S)
 
     iteration = 0
-    clean = False
+    syndrome_ok = False
     while iteration < iter_max:
         iteration += 1
-        clean = True
         for layer, v in enumerate(variables):
-            read = posteriors[v]
-            q = read - messages[layer]
+            q = posteriors[v] - messages[layer]
             magnitude = np.minimum(np.abs(q), MAGNITUDE_MAX)
             negative = q < 0
 
@@ -58,57 +64,81 @@ def decode(llrs, rate_index, iter_max=10, early_stop=True, trace=None):
             chosen = np.where(np.arange(v.shape[1]) == first[:, None], min2[:, None], min1[:, None])
             chosen = np.maximum(chosen - 1, 0)
             new = np.where(negative ^ parity[:, None], -chosen, chosen)
-            written = np.clip(q + new, -POSTERIOR_MAX, POSTERIOR_MAX)
-            posteriors[v] = written
+            posteriors[v] = np.clip(q + new, -POSTERIOR_MAX, POSTERIOR_MAX)
             messages[layer] = new
-
-            # stopping rule
-            hard = read < 0
-            if np.bitwise_xor.reduce(hard, axis=1).any() or ((written < 0) != hard).any():
-                clean = False
             if trace is not None:
                 trace(iteration, layer, posteriors.copy())
 
-        if early_stop and clean:
+        # stopping rule
+        syndrome_ok = not code.syndrome(posteriors < 0).any()
+        if early_stop and syndrome_ok:
             break
 
     bits = (posteriors[:code.K] < 0).astype(np.uint8)
-    return bits, iteration, clean
+    return bits, iteration, syndrome_ok
 
 
-def reference_decode(llrs, rate_index, iterations):
-    """Edge-by-edge rendering of the same arithmetic, without early stopping."""
+def reference_decode(llrs, rate_index, iter_max, early_stop=False):
+    """Edge-by-edge rendering of the same arithmetic and stopping rule."""
     code = ccsds_ldpc.code(rate_index)
     posteriors = [0] * code.N
     posteriors[:code.n] = [int(x) for x in llrs]
     checks = code.check_rows()
     messages = [[0] * len(row) for row in checks]
-    clean = False
-    for _ in range(iterations):
-        clean = True
+    iteration = 0
+    syndrome_ok = False
+    while iteration < max(1, iter_max):
+        iteration += 1
         for number, row in enumerate(checks):
-            read = [posteriors[v] for v in row]
-            q = [p - r for p, r in zip(read, messages[number])]
+            q = [posteriors[v] - r for v, r in zip(row, messages[number])]
             magnitude = [min(abs(x), MAGNITUDE_MAX) for x in q]
             first = min(range(len(row)), key=lambda e: magnitude[e])
             min1 = magnitude[first]
             min2 = min(magnitude[e] for e in range(len(row)) if e != first)
             parity = sum(x < 0 for x in q) & 1
-            syndrome = sum(x < 0 for x in read) & 1
             for e, v in enumerate(row):
                 size = max((min2 if e == first else min1) - 1, 0)
                 new = -size if parity ^ (q[e] < 0) else size
                 posteriors[v] = max(-POSTERIOR_MAX, min(POSTERIOR_MAX, q[e] + new))
                 messages[number][e] = new
-                if (posteriors[v] < 0) != (read[e] < 0):
-                    clean = False
-            if syndrome:
-                clean = False
-    return [int(p < 0) for p in posteriors[:code.K]], clean
+        syndrome_ok = not any(sum(posteriors[v] < 0 for v in row) & 1 for row in checks)
+        if early_stop and syndrome_ok:
+            break
+    return [int(p < 0) for p in posteriors[:code.K]], iteration, syndrome_ok
 
 
 def noiseless_llrs(codeword, n):
     return np.where(np.asarray(codeword[:n]) == 1, -4, 4)
+
+
+def stopping_errors(llrs, rate_index, iter_max, early_stop):
+    """Check decode's iterations and syndrome_ok against the dense H, from its trace alone."""
+    code = ccsds_ldpc.code(rate_index)
+    h = code.parity_check_matrix().astype(np.int64)
+    last_layer = len(code.layers) - 1
+    zero = {}
+    hard = {}
+
+    def after_layer(iteration, layer, posteriors):
+        if layer == last_layer:
+            hard[iteration] = (posteriors < 0).astype(np.int64)
+            zero[iteration] = not ((h @ hard[iteration]) & 1).any()
+
+    bits, count, syndrome_ok = decode(llrs, rate_index, iter_max, early_stop, trace=after_layer)
+    errors = []
+    if sorted(zero) != list(range(1, count + 1)):
+        errors.append("traced iterations %s, %d reported" % (sorted(zero), count))
+        return errors, count, syndrome_ok
+    first = min((i for i in zero if zero[i]), default=None)
+    expected = min(first, iter_max) if early_stop and first is not None else iter_max
+    if count != expected:
+        errors.append("%d iterations, first zero syndrome after %s, limit %d" % (count, first, iter_max))
+    if syndrome_ok != zero[count]:
+        errors.append("syndrome_ok %d, syndrome after iteration %d %s"
+                      % (syndrome_ok, count, "zero" if zero[count] else "not zero"))
+    if not np.array_equal(bits, hard[count][:code.K]):
+        errors.append("decoded bits differ from the last hard decisions")
+    return errors, count, syndrome_ok
 
 
 def selftest():
@@ -143,20 +173,44 @@ def selftest():
         check(dense, label + " H*c = 0 with the dense matrix")
 
         # noiseless codewords
-        # The punctured posteriors start at 0 and only the third block row sets them, so the
-        # first iteration is clean only when every punctured bit is 0.
+        # The punctured posteriors start at 0, and the third block row sets them in the first
+        # iteration, so every noiseless codeword stops after one.
         results = [decode(noiseless_llrs(word, code.n), rate_index) for word in words]
-        expected = [1 if not word[code.n:].any() else 2 for word in words]
-        check(all(np.array_equal(bits, word[:code.K]) and count == iterations and clean
-                  for (bits, count, clean), word, iterations in zip(results, words, expected)),
-              label + " noiseless codewords decode, clean")
+        check(all(np.array_equal(bits, word[:code.K]) and count == 1 and syndrome_ok
+                  for (bits, count, syndrome_ok), word in zip(results, words)),
+              label + " noiseless codewords decode in one iteration")
 
         # vectorized decoder against the edge-by-edge one
         llrs = channel_llrs(words[0][:code.n], 1.0, code.K / code.n, seed=rate_index)
-        bits, count, clean = decode(llrs, rate_index, iter_max=3, early_stop=False)
-        reference_bits, reference_clean = reference_decode(llrs, rate_index, 3)
-        check(count == 3 and bits.tolist() == reference_bits and clean == reference_clean,
+        bits, count, syndrome_ok = decode(llrs, rate_index, iter_max=3, early_stop=False)
+        reference = reference_decode(llrs, rate_index, 3)
+        check(count == 3 and (bits.tolist(), count, syndrome_ok) == reference,
               label + " matches the edge-by-edge decoder")
+        llrs = noise_llrs(words[1][:code.n], STOPPING_SIGMA[rate_index][1], seed=rate_index)
+        result = decode(llrs, rate_index)
+        reference = reference_decode(llrs, rate_index, 10, early_stop=True)
+        check(result[0].tolist() == reference[0] and result[1:] == reference[1:] and 1 < result[1] < 10,
+              label + " matches it with early stopping, %d iterations" % result[1])
+
+        # stopping rule and syndrome_ok, from the trace
+        errors = []
+        stops = []
+        for sigma in STOPPING_SIGMA[rate_index]:
+            for _ in range(6):
+                word = code.encode(rng.integers(0, 2, code.K, dtype=np.uint8))
+                llrs = noise_llrs(word[:code.n], sigma, int(rng.integers(1 << 31)))
+                for iter_max, early_stop in ((10, True), (10, False), (3, True)):
+                    found, count, syndrome_ok = stopping_errors(llrs, rate_index, iter_max, early_stop)
+                    errors += ["sigma %.1f, limit %d, early_stop %d: %s" % (sigma, iter_max, early_stop, text)
+                               for text in found]
+                    if iter_max == 10 and early_stop:
+                        stops.append(count if syndrome_ok else None)
+        for text in errors[:5]:
+            print("  " + text)
+        converged = [count for count in stops if count is not None]
+        check(not errors and len(set(converged)) > 2 and None in stops,
+              label + " stops at the first zero syndrome (%d to %d, %d never)"
+              % (min(converged, default=0), max(converged, default=0), stops.count(None)))
 
     print("%d failed" % len(failures) if failures else "all passed")
     return 1 if failures else 0
