@@ -9,7 +9,7 @@ import numpy as np
 
 import ccsds_ldpc
 import ldpc_model
-from channel import channel_llrs, config_word, pack_beats, pack_decoded, status_word, write_case
+from channel import channel_llrs, config_word, noise_llrs, pack_beats, pack_decoded, status_word, write_case
 
 MODEL_DIRECTORY = os.path.dirname(os.path.abspath(__file__))
 CASE_DIRECTORY = os.path.normpath(os.path.join(MODEL_DIRECTORY, "..", "tests", "cases"))
@@ -26,19 +26,31 @@ NOISY_DB = (2.5, 3.5, 4.5)
 FAIL_DB = (0.5, 1.5, 2.5)
 WORK_DB = 3.0
 
+# noise sigma at 4 LSB a unit amplitude by first zero syndrome, for the rate 1/2 stopping cases
+ZERO_SYNDROME_SIGMA = {2: 1.0, 3: 1.5, 4: 2.0, 5: 2.0, 6: 2.5, 7: 2.5, 8: 2.5, 9: 2.75, 10: 3.0}
+NEVER_SIGMA = 3.5
+
 
 def converges_fast(data, result):
-    bits, iterations, clean = result
-    return clean and iterations <= 3 and np.array_equal(bits, data)
+    bits, iterations, syndrome_ok = result
+    return syndrome_ok and iterations <= 3 and np.array_equal(bits, data)
 
 
 def converges_slowly(data, result):
-    bits, iterations, clean = result
-    return clean and 4 <= iterations <= 9 and np.array_equal(bits, data)
+    bits, iterations, syndrome_ok = result
+    return syndrome_ok and 4 <= iterations <= 9 and np.array_equal(bits, data)
 
 
 def never_converges(data, result):
     return not result[2]
+
+
+def zero_syndrome_after(first):
+    def accept(data, result):
+        bits, iterations, syndrome_ok = result
+        return syndrome_ok and iterations == first and np.array_equal(bits, data)
+    accept.__name__ = "zero_syndrome_after_%d" % first
+    return accept
 
 
 def anything(data, result):
@@ -70,23 +82,35 @@ class Case:
                 return llrs
         raise RuntimeError("%s: no word at %.1f dB met %s" % (self.name, ebn0, accept.__name__))
 
+    def noise_word(self, sigma, accept):
+        """The same at rate 1/2 on the channel round(4 (1 - 2 c) + sigma n)."""
+        code = ccsds_ldpc.code(0)
+        for _ in range(400):
+            data = self.rng.integers(0, 2, code.K, dtype=np.uint8)
+            word = code.encode(data)
+            llrs = noise_llrs(word[:code.n], sigma, int(self.rng.integers(1 << 31)))
+            if accept(data, ldpc_model.decode(llrs, 0)):
+                return llrs
+        raise RuntimeError("%s: no word at sigma %.2f met %s" % (self.name, sigma, accept.__name__))
+
     def add(self, rate_index, llrs, sent=None):
         """Send sent (default llrs) and expect the model's decoding of llrs."""
         code = ccsds_ldpc.code(rate_index)
         llrs = np.asarray(llrs, dtype=np.int64)
         sent = llrs if sent is None else np.asarray(sent, dtype=np.int64)
         length_error = int(sent.size != code.n)
-        bits, iterations, clean = ldpc_model.decode(llrs, rate_index, self.ldpc_iter, bool(self.early_stop))
+        bits, iterations, syndrome_ok = ldpc_model.decode(llrs, rate_index, self.ldpc_iter, bool(self.early_stop))
         self.sym_beats += pack_beats(sent)
         self.dec_beats += pack_decoded(bits)
-        self.statuses.append(status_word(rate_index, iterations, int(clean), length_error))
-        self.results.append((iterations, clean))
-        self.summary.append("%d/%d/%d" % (iterations, clean, length_error))
+        self.statuses.append(status_word(rate_index, iterations, int(syndrome_ok), length_error))
+        self.results.append((iterations, syndrome_ok))
+        self.summary.append("%d/%d/%d" % (iterations, syndrome_ok, length_error))
 
-    def expect(self, iterations, clean):
-        for result in self.results:
-            if result != (iterations, clean):
-                raise RuntimeError("%s: decoded in %d iterations, clean %s" % ((self.name,) + result))
+    def expect(self, *results):
+        """Check the (iterations, syndrome_ok) of every word, or of each word in turn."""
+        wanted = list(results) * len(self.results) if len(results) == 1 else list(results)
+        if [tuple(result) for result in self.results] != wanted:
+            raise RuntimeError("%s: decoded as %s, expected %s" % (self.name, self.results, wanted))
 
     def write(self, directory):
         config = config_word(self.code, ldpc_iter=self.ldpc_iter, early_stop=self.early_stop)
@@ -155,7 +179,7 @@ def iteration_limit_case():
     case = Case("ldpc12_iter3", 0, ldpc_iter=3)
     for _ in range(2):
         case.add(0, case.channel_word(0, NOISY_DB[0], converges_slowly))
-    case.expect(3, False)
+    case.expect((3, False))
     return case
 
 
@@ -163,8 +187,49 @@ def no_early_stop_case():
     case = Case("ldpc12_noes", 0, early_stop=0)
     for _ in range(2):
         case.add(0, case.channel_word(0, CLEAN_DB[0], converges_fast))
-    case.expect(10, True)
+    case.add(0, case.noise_word(ZERO_SYNDROME_SIGMA[10], zero_syndrome_after(10)))
+    case.expect((10, True))
     return case
+
+
+def limit_three_case():
+    case = Case("ldpc12_limit3", 0, ldpc_iter=3)
+    for first in (3, 2, 3, 4, 3):
+        case.add(0, case.noise_word(1.5, zero_syndrome_after(first)))
+    case.expect((3, True), (2, True), (3, True), (3, False), (3, True))
+    return case
+
+
+def spread_case():
+    case = Case("ldpc12_spread", 0)
+    firsts = (4, 2, 3, 4, 5, 6, 7, 8, 9, 10)
+    for first in firsts:
+        case.add(0, case.noise_word(ZERO_SYNDROME_SIGMA[first], zero_syndrome_after(first)))
+    case.expect(*[(first, True) for first in firsts])
+    return case
+
+
+def limit_four_case():
+    case = Case("ldpc12_noes4", 0, ldpc_iter=4, early_stop=0)
+    for first in (4, 3, 4, 5):
+        case.add(0, case.noise_word(2.0, zero_syndrome_after(first)))
+    case.expect((4, True), (4, True), (4, True), (4, False))
+    return case
+
+
+def never_words():
+    case = Case("ldpc12_never", 0)
+    return [case.noise_word(NEVER_SIGMA, never_converges) for _ in range(4)]
+
+
+def never_case(name, early_stop):
+    def build():
+        case = Case(name, 0, early_stop=early_stop)
+        for llrs in never_words():
+            case.add(0, llrs)
+        case.expect((10, False))
+        return case
+    return build
 
 
 def short_case():
@@ -202,7 +267,18 @@ CASES = (
     ("ldpc23_mix", "rate 2/3, clean, noisy and never converging words", lambda: mixed_case(1)),
     ("ldpc45_mix", "rate 4/5, clean, noisy and never converging words", lambda: mixed_case(2)),
     ("ldpc12_iter3", "rate 1/2, two noisy words at ldpc_iter 3", iteration_limit_case),
-    ("ldpc12_noes", "rate 1/2, two clean words with early_stop 0", no_early_stop_case),
+    ("ldpc12_noes", "rate 1/2, two clean words and one with a first zero syndrome after iteration 10, "
+     "early_stop 0", no_early_stop_case),
+    ("ldpc12_limit3", "rate 1/2, sigma 1.5, ldpc_iter 3, first zero syndromes after 3, 2, 3, 4 and 3 "
+     "iterations", limit_three_case),
+    ("ldpc12_spread", "rate 1/2, sigma 1.0 to 3.0, first zero syndromes after 4 and 2 to 10 iterations",
+     spread_case),
+    ("ldpc12_noes4", "rate 1/2, sigma 2.0, ldpc_iter 4, early_stop 0, first zero syndromes after 4, 3, 4 "
+     "and 5 iterations", limit_four_case),
+    ("ldpc12_never", "rate 1/2, sigma %.1f, four words that never converge in 10 iterations" % NEVER_SIGMA,
+     never_case("ldpc12_never", 1)),
+    ("ldpc12_never_noes", "rate 1/2, the same four words with early_stop 0",
+     never_case("ldpc12_never_noes", 0)),
     ("ldpc12_short", "rate 1/2, one word cut to 500 beats", short_case),
     ("ldpc12_long", "rate 1/2, one word with 18 extra beats", long_case),
     ("ldpc12_work", "rate 1/2, eight words at %.1f dB with early_stop 0" % WORK_DB, work_case),
@@ -211,7 +287,7 @@ CASES = (
 
 def frame_error_rate(words):
     print("Eb/N0 points of the cases, %d words each, LLR scale %g, 10 iterations, early stop" % (words, SCALE))
-    print("rate  case   Eb/N0  frame errors  not clean  iterations of clean words")
+    print("rate  case   Eb/N0  frame errors  syndrome_ok 0  iterations of the others")
     for rate_index in range(3):
         code = ccsds_ldpc.code(rate_index)
         points = [("clean", CLEAN_DB[rate_index]), ("noisy", NOISY_DB[rate_index]),
@@ -221,24 +297,24 @@ def frame_error_rate(words):
         for label, ebn0 in points:
             rng = np.random.default_rng(zlib.crc32(("fer%d%s" % (rate_index, label)).encode()))
             errors = 0
-            unclean = 0
+            unconverged = 0
             counts = []
             for _ in range(words):
                 data = rng.integers(0, 2, code.K, dtype=np.uint8)
                 word = code.encode(data)
                 seed = int(rng.integers(1 << 31))
                 llrs = channel_llrs(word[:code.n], ebn0, code.K / code.n, seed, scale=SCALE)
-                bits, iterations, clean = ldpc_model.decode(llrs, rate_index)
+                bits, iterations, syndrome_ok = ldpc_model.decode(llrs, rate_index)
                 errors += int(not np.array_equal(bits, data))
-                if clean:
+                if syndrome_ok:
                     counts.append(iterations)
                 else:
-                    unclean += 1
+                    unconverged += 1
             spread = "none"
             if counts:
                 spread = "%d to %d, mean %.1f" % (min(counts), max(counts), np.mean(counts))
-            print("%-5s %-6s %5.1f  %5d/%d  %8d/%d  %s"
-                  % (code.rate, label, ebn0, errors, words, unclean, words, spread))
+            print("%-5s %-6s %5.1f  %5d/%d  %10d/%d  %s"
+                  % (code.rate, label, ebn0, errors, words, unconverged, words, spread))
     return 0
 
 
@@ -253,7 +329,7 @@ def main():
 
     if args.list:
         for name, text, _ in CASES:
-            print("%-14s %s" % (name, text))
+            print("%-18s %s" % (name, text))
         return 0
     if args.fer:
         return frame_error_rate(args.fer)
@@ -266,7 +342,7 @@ def main():
             continue
         case = build()
         case.write(args.out)
-        print("%-14s words %d  iterations/clean/length_error %s  status %s" % (
+        print("%-18s words %d  iterations/syndrome_ok/length_error %s  status %s" % (
             name, len(case.statuses), " ".join(case.summary), " ".join("%02x" % s for s in case.statuses)))
     return 0
 
