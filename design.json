@@ -68,7 +68,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=ldpc12,early_stop",
+      "+test=ldpc12,early_stop,stopping",
       "+test=ldpc_rates",
       "+test=turbo,turbo_iter0",
       "+test=mixed",

@@ -411,15 +411,16 @@ module fec_decoder_tb;
     if (!dec_last && dec_status !== 8'h00)
       report_error($sformatf("%s: dec_status 0x%02h on a beat without dec_last", where, dec_status));
 
+    // the counters are judged against the case files, not against the status seen
     if (dec_last) begin
       if (show_codewords)
         $display("decoded %s, status 0x%02h, cycle %0d", codeword_name(expected_queue[0]), dec_status, core_cycle);
       tally_codewords++;
-      if (dec_status[6] && dec_status[1:0] != 2'd3)
+      if (word.status[6] && word.status[1:0] != 2'd3)
         tally_converged++;
-      if (dec_status[7])
+      if (word.status[7])
         tally_length_errors++;
-      tally_iterations += 32'(dec_status[5:2]);
+      tally_iterations += 32'(word.status[5:2]);
       received_codewords++;
       finish_code.push_back(int'(word.status[1:0]));
       finish_cycle.push_back(core_cycle);
@@ -917,6 +918,12 @@ module fec_decoder_tb;
     return (index < 0) ? 32'h0 : case_table[index].config_value;
   endfunction
 
+  function automatic logic [7:0] case_status(input string name, input int number);
+    int index;
+    index = load_case(name);
+    return (index < 0) ? 8'h0 : codeword_table[case_table[index].first_codeword + number].status;
+  endfunction
+
   // traffic
 
   task automatic wait_drained();
@@ -1063,13 +1070,13 @@ module fec_decoder_tb;
 
   // throughput
 
-  function automatic longint steady_period(input bit turbo);
+  function automatic longint steady_period(input bit turbo, input int first_finish = 0);
     longint first_cycle;
     longint last_cycle;
     int     count;
     count = 0;
     foreach (finish_cycle[i]) begin
-      if ((finish_code[i] == 3) == turbo) begin
+      if (i >= first_finish && (finish_code[i] == 3) == turbo) begin
         if (count == 0)
           first_cycle = finish_cycle[i];
         last_cycle = finish_cycle[i];
@@ -1430,22 +1437,66 @@ module fec_decoder_tb;
     cycles = core_cycle - last_beat_cycle;
   endtask
 
-  // A codeword that stops early at its ninth iteration ends no later than the same codeword at
-  // a limit of nine iterations, because the edges of the tenth iteration that are already in
-  // the pipeline are dropped when it stops.
+  // A codeword that stops early after k iterations must end no later than the same codeword at a
+  // limit of k without early stopping, so the stop costs no cycles.
   task automatic test_early_stop();
-    longint early_cycles;
-    longint limit_cycles;
+    longint      early_cycles;
+    longint      limit_cycles;
+    logic [7:0]  status;
+    logic [3:0]  iterations;
+    logic [31:0] limit_config;
 
-    phase = "ldpc12_noisy codeword 0, early stop at iteration 9";
+    status = case_status("ldpc12_noisy", 0);
+    iterations = status[5:2];
+    limit_config = (case_config("ldpc12_noisy") & ~32'h0000_10F0) | (32'(iterations) << 4);
+    phase = $sformatf("ldpc12_noisy codeword 0, early stop after iteration %0d", iterations);
     lone_codeword("ldpc12_noisy", case_config("ldpc12_noisy"), early_cycles);
-    phase = "ldpc12_noisy codeword 0, limit of 9 iterations without early stop";
-    lone_codeword("ldpc12_noisy", 32'h0000_0890, limit_cycles);
-    $display("ldpc12_noisy codeword 0 ended %0d cycles after its last beat with early stop, %0d at a limit of 9",
-             early_cycles, limit_cycles);
+    phase = $sformatf("ldpc12_noisy codeword 0, limit of %0d iterations without early stop", iterations);
+    lone_codeword("ldpc12_noisy", limit_config, limit_cycles);
+    $display("ldpc12_noisy codeword 0 ended %0d cycles after its last beat with early stop, %0d at a limit of %0d",
+             early_cycles, limit_cycles, iterations);
     if (early_cycles > limit_cycles)
-      report_error($sformatf("early stop at iteration 9 took %0d cycles more than a limit of 9",
-                             early_cycles - limit_cycles));
+      report_error($sformatf("early stop after iteration %0d took %0d cycles more than a limit of %0d",
+                             iterations, early_cycles - limit_cycles, iterations));
+    check_counters();
+  endtask
+
+  // the codewords below reach their first zero syndrome before, at and after the iteration limit
+  task automatic test_stopping();
+    int     first_finish;
+    longint early_period;
+    longint limit_period;
+
+    phase = "ldpc_iter 3 with early stop";
+    run_case("ldpc12_limit3");
+    wait_drained();
+    phase = "first zero syndromes after 2 to 10 iterations";
+    run_case("ldpc12_spread");
+    wait_drained();
+    phase = "ldpc_iter 4 without early stop";
+    run_case("ldpc12_noes4");
+    wait_drained();
+    check_counters();
+
+    // codewords back to back, so that the decoder alone sets the period
+    phase = "codewords that never converge, early stop";
+    first_finish = finish_cycle.size();
+    run_case("ldpc12_never");
+    wait_drained();
+    early_period = steady_period(1'b0, first_finish);
+    phase = "codewords that never converge, no early stop";
+    first_finish = finish_cycle.size();
+    run_case("ldpc12_never_noes");
+    wait_drained();
+    limit_period = steady_period(1'b0, first_finish);
+    $display("FIGURE ldpc_unconverged_cycles_per_codeword %0d", early_period);
+    $display("FIGURE ldpc_unconverged_noes_cycles_per_codeword %0d", limit_period);
+    if (early_period < 0 || early_period > 11500)
+      report_error($sformatf("unconverged LDPC period with early stop is %0d cycles a codeword, over the 11,500 limit",
+                             early_period));
+    if (limit_period < 0 || limit_period > 11500)
+      report_error($sformatf("unconverged LDPC period without early stop is %0d cycles a codeword, over the 11,500 limit",
+                             limit_period));
     check_counters();
   endtask
 
@@ -1484,7 +1535,7 @@ module fec_decoder_tb;
     check_counters();
   endtask
 
-  // ldpc12_short sets all four counters: length error, clean, three iterations
+  // ldpc12_short sets all four counters: a length error, syndrome_ok and its iterations
   task automatic test_clear_edge();
     phase = "counters before CLEAR";
     run_case("ldpc12_short", 0, 1);
@@ -1522,6 +1573,7 @@ module fec_decoder_tb;
       "config_edge": test_config_edge();
       "clear_edge":  test_clear_edge();
       "early_stop":  test_early_stop();
+      "stopping":    test_stopping();
       default:       stop_run($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 work=${BENCH_DIR:-build/bench}
 period=7.272
 # the runs of design.json, at most twelve for sign-off, and a run may chain tests with commas
-tests=${*:-"ldpc12 ldpc_rates turbo,turbo_iter0 mixed turbo_idle length core_reset apb_reset apb,config_edge,clear_edge stress paced workload"}
+tests=${*:-"ldpc12,early_stop,stopping ldpc_rates turbo,turbo_iter0 mixed turbo_idle length core_reset apb_reset apb,config_edge,clear_edge stress paced workload"}
 
 # DESIGN_FILES replaces the RTL and the kit models, for example with a stand-in of the top
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
