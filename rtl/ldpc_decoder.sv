@@ -160,6 +160,7 @@ module ldpc_decoder
   logic [11:0][7:0]       toggle_signs;
   logic [11:0][15:0][7:0] toggle_word;
   logic [11:0][15:0][7:0] parity;
+  logic                   parity_clear;
   logic                   syndrome_zero;
 
   // check messages
@@ -544,12 +545,12 @@ module ldpc_decoder
     end
   end
 
+  assign parity_clear = copy_start | decision_delay[2];
+
   always_ff @(posedge clk) begin
     for (int layer = 0; layer < 12; layer++) begin
-      if (copy_start | decision_delay[2]) begin
-        parity[layer] <= '0;
-      end else if (toggle_enable[layer]) begin
-        parity[layer] <= parity[layer] ^ toggle_word[layer];
+      if (parity_clear | toggle_enable[layer]) begin
+        parity[layer] <= parity_clear ? '0 : parity[layer] ^ toggle_word[layer];
       end
     end
   end
