@@ -46,11 +46,12 @@ def anything(data, result):
 
 
 class Case:
-    def __init__(self, name, code, ldpc_iter=10, early_stop=1):
+    def __init__(self, name, code, ldpc_iter=10, early_stop=1, turbo_iter=8):
         self.name = name
         self.code = code
         self.ldpc_iter = ldpc_iter
         self.early_stop = early_stop
+        self.turbo_iter = turbo_iter
         self.rng = np.random.default_rng(zlib.crc32(name.encode()))
         self.sym_beats = []
         self.dec_beats = []
@@ -89,7 +90,8 @@ class Case:
                 raise RuntimeError("%s: decoded in %d iterations, clean %s" % ((self.name,) + result))
 
     def write(self, directory):
-        config = config_word(self.code, ldpc_iter=self.ldpc_iter, early_stop=self.early_stop)
+        config = config_word(self.code, ldpc_iter=self.ldpc_iter, turbo_iter=self.turbo_iter,
+                             early_stop=self.early_stop)
         write_case(directory, self.name, self.sym_beats, self.dec_beats, self.statuses, config)
         for suffix in SUFFIXES:
             path = os.path.join(directory, self.name + suffix)
@@ -175,6 +177,16 @@ def short_case():
     return case
 
 
+# CONFIG 0x1112, so that the three words leave soon after their last beats
+def short_rate45_case():
+    case = Case("ldpc45_short", 2, ldpc_iter=1, turbo_iter=1)
+    for _ in range(3):
+        llrs = case.channel_word(2, CLEAN_DB[2], anything)
+        sent = llrs[:20 * 4]
+        case.add(2, np.concatenate([sent, np.zeros(llrs.size - sent.size, dtype=np.int64)]), sent)
+    return case
+
+
 def long_case():
     case = Case("ldpc12_long", 0)
     llrs = case.channel_word(0, CLEAN_DB[0], converges_fast)
@@ -204,6 +216,7 @@ CASES = (
     ("ldpc12_iter3", "rate 1/2, two noisy words at ldpc_iter 3", iteration_limit_case),
     ("ldpc12_noes", "rate 1/2, two clean words with early_stop 0", no_early_stop_case),
     ("ldpc12_short", "rate 1/2, one word cut to 500 beats", short_case),
+    ("ldpc45_short", "rate 4/5, three words cut to 20 beats, one iteration", short_rate45_case),
     ("ldpc12_long", "rate 1/2, one word with 18 extra beats", long_case),
     ("ldpc12_work", "rate 1/2, eight words at %.1f dB with early_stop 0" % WORK_DB, work_case),
 )
