@@ -727,6 +727,9 @@ module fec_decoder_tb;
     COMMAND_COUNTERS
   } command_t;
 
+  logic [11:0] counter_address[4] = '{ADDRESS_CODEWORDS, ADDRESS_CONVERGED, ADDRESS_LENGTH_ERRORS, ADDRESS_ITERATIONS};
+  string       counter_name[4] = '{"CODEWORDS", "CONVERGED", "LENGTH_ERRORS", "ITERATIONS"};
+
   command_t    command_kind;
   bit          command_busy = 1'b0;
   string       command_name;
@@ -759,8 +762,6 @@ module fec_decoder_tb;
     int          count;
     bit          write;
     logic [31:0] value;
-    logic [11:0] counter_address[4] = '{ADDRESS_CODEWORDS, ADDRESS_CONVERGED, ADDRESS_LENGTH_ERRORS, ADDRESS_ITERATIONS};
-    string       counter_name[4] = '{"CODEWORDS", "CONVERGED", "LENGTH_ERRORS", "ITERATIONS"};
     logic [31:0] counter_tally[4];
 
     forever begin
@@ -957,8 +958,9 @@ module fec_decoder_tb;
     rst_apb_n = 1'b0;
   endtask
 
-  // a CONFIG read starts in the first cycle after the release, and must wait for the synchronized reset
-  task automatic end_apb_reset();
+  // a read starts in the first cycle after the release, and must wait for the synchronized reset
+  task automatic end_apb_reset(input logic [11:0] address = ADDRESS_CONFIG, input logic [31:0] expected = CONFIG_RESET,
+                               input string name = "CONFIG");
     wait_core_drive();
     note_progress();
     rst_apb_n = 1'b1;
@@ -966,7 +968,7 @@ module fec_decoder_tb;
     source_hold = 1'b0;
     command_now = 1'b1;
     command_waits = 1'b1;
-    apb_expect(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG right after the APB reset");
+    apb_expect(address, expected, {name, " right after the APB reset"});
     $display("the APB read in the first cycle after the APB reset waited %0d cycles", apb_last_waits);
     if (apb_last_waits < 1 || apb_last_waits > 4)
       report_error($sformatf("the APB read after the APB reset took %0d wait cycles, expected 1 to 4", apb_last_waits));
@@ -1184,6 +1186,39 @@ module fec_decoder_tb;
   endtask
 
   task automatic test_core_reset();
+    logic [31:0] counter_tally[4];
+    longint      fall_cycle;
+    longint      release_cycle;
+
+    // the counters keep their last snapshot through the core reset, an APB reset inside it too
+    phase = "APB reset inside a core reset";
+    run_case("ldpc45_short", 0, 2);
+    wait_drained();
+    check_counters();
+    wait_core_cycles(1000);
+    counter_tally = '{tally_codewords, tally_converged, tally_length_errors, tally_iterations};
+    start_core_reset();
+    fall_cycle = apb_cycle;
+    repeat (19)
+      wait_apb_drive();
+    start_apb_reset();
+    repeat (3)
+      wait_apb_drive();
+    release_cycle = apb_cycle;
+    end_apb_reset();
+    while (apb_cycle < release_cycle + 99)
+      wait_apb_drive();
+    for (int i = 0; i < 4; i++)
+      apb_expect(counter_address[i], counter_tally[i], {counter_name[i], " in the core reset after an APB reset"});
+    while (apb_cycle < fall_cycle + 300)
+      wait_apb_drive();
+    source_queue.push_back(alignment_codeword());
+    source_queued++;
+    wait_core_cycles(2);
+    end_core_reset();
+    wait_drained();
+    check_counters();
+
     // two writes back to back, the first of them never used
     phase = "core reset after two CONFIG writes";
     apb_write_register(ADDRESS_CONFIG, case_config("ldpc23_mix"));
@@ -1220,13 +1255,30 @@ module fec_decoder_tb;
     run_case("turbo_sat", 1, 1);
     wait_drained();
     check_counters();
-    if (source_dropped != 4)
-      report_error($sformatf("%0d codewords were dropped after a reset, expected 4", source_dropped));
+    if (source_dropped != 5)
+      report_error($sformatf("%0d codewords were dropped after a reset, expected 5", source_dropped));
   endtask
 
   task automatic test_apb_reset();
+    logic [31:0] counter_tally[4];
+
     if (case_config("ldpc12_clean") != CONFIG_RESET)
       stop_run($sformatf("ldpc12_clean uses CONFIG 0x%08h, not the reset value", case_config("ldpc12_clean")));
+
+    // one APB reset for each counter, which is read in the first cycle after it
+    phase = "counters across an APB reset";
+    run_case("ldpc45_short");
+    wait_drained();
+    check_counters();
+    wait_core_cycles(1000);
+    counter_tally = '{tally_codewords, tally_converged, tally_length_errors, tally_iterations};
+    for (int i = 0; i < 4; i++) begin
+      start_apb_reset();
+      repeat (3)
+        wait_apb_drive();
+      end_apb_reset(counter_address[i], counter_tally[i], counter_name[i]);
+      wait_config_taken();
+    end
 
     phase = "APB reset in mid-codeword";
     run_case("ldpc23_mix", 0, 1);
