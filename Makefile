@@ -41,7 +41,7 @@ OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan global-place place cts route gds eco ci-flow loop-report check-floorplan early \
   clock-gates picture bench cases clean signoff eco scan-shift reset-x proofs targets views check-views bad-inputs bad-views \
-  picture-routed rc-calibration FORCE
+  picture-routed rc-calibration reset-skew FORCE
 all: place
 
 # content stamps
@@ -190,6 +190,10 @@ scan-shift: $(STAMPS)/eco3.done
 
 reset-x: $(STAMPS)/eco3.done
 	RESET_X_DIR=$(WORK)/reset_x sh tb/reset_x/run_reset_x.sh $(FINAL)/6_final.v
+
+# the handshake units with one domain's reset arriving late at a synchronizer of the other
+reset-skew:
+	sh tb/unit/run_reset_skew.sh
 
 # equivalence proofs of the mutants that the bench leaves alive, outside make signoff
 # Each proof runs up to PROOF_SECONDS (default 1800) on one thread.
