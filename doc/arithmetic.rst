@@ -63,14 +63,11 @@ value.
 Stopping rule
 ~~~~~~~~~~~~~
 
-An iteration is clean when, for every check of every layer, the XOR of the hard decisions of
-the posteriors read in step 1 is 0, and no posterior written in step 6 has a different hard
-decision from the one read in step 1. A clean iteration leaves one hard-decision vector that
-satisfies every check, so its syndrome is zero.
-
-With early stopping enabled, decoding ends after the first clean iteration, or after the
-iteration limit. With it disabled, decoding always runs to the limit. The status reports the
-number of iterations run and whether the last iteration was clean.
+After each iteration, the syndrome of the hard decisions of all N variables, the punctured ones
+included, is taken against every check of every layer. With early stopping enabled, decoding
+ends after the first iteration whose syndrome is zero, or after the iteration limit. With it
+disabled, decoding always runs to the limit. The status reports the number of iterations run
+and whether the syndrome after the last iteration is zero.
 
 The decoded bits are the hard decisions of variables 0 to 1023 after the last iteration.
 

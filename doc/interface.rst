@@ -78,7 +78,7 @@ Bits   Field             Meaning
 ====== ================= ========================================================
 [1:0]  code              0: LDPC 1/2, 1: LDPC 2/3, 2: LDPC 4/5, 3: turbo
 [5:2]  iterations        iterations run (LDPC 1 to 15, turbo 1 to 8)
-[6]    syndrome_ok       LDPC: the last iteration was clean; turbo: 0
+[6]    syndrome_ok       LDPC: zero syndrome after the last iteration; turbo: 0
 [7]    length_error      the codeword was short or long
 ====== ================= ========================================================
 
@@ -111,13 +111,15 @@ Bits    Field        Reset Meaning
 [1:0]   code         0     code of the next codewords, as in the status
 [7:4]   ldpc_iter    10    LDPC iteration limit; 0 acts as 1
 [11:8]  turbo_iter   8     turbo iterations; 0 acts as 1, above 8 acts as 8
-[12]    early_stop   1     LDPC stops after the first clean iteration
+[12]    early_stop   1     LDPC stops after the first iteration with a zero syndrome
 ======= ============ ===== ==============================================================
 
 Other CONFIG bits read 0. The counters count at the core and are copied to the APB domain as
 snapshots, and a read returns a value at most 64 ``clk_apb`` cycles old while the core is out
 of reset. During a core reset they keep their last snapshot, and the first snapshot after it
-reads 0. An APB reset leaves the counters as they are. Counters wrap at 2^32.
+reads 0. An APB reset leaves the counters as they are. A counter read returns an
+undefined value until the first snapshot after power-up, which arrives within 64 ``clk_apb``
+cycles after both resets have ended. Counters wrap at 2^32.
 
 Clock domains and resets
 ------------------------

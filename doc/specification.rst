@@ -29,8 +29,8 @@ Turbo         1784   1/2     3576        894                56             1 to 
 The reset value of each iteration limit is given in brackets. The LDPC decoder uses a layered
 offset min-sum schedule with eight lanes, each a serial check-node unit that takes one edge per
 cycle. A barrel rotator on each side of the lanes serves the sub-circulants of all three rates. LDPC
-decoding stops after the first clean iteration when early stopping is enabled, and otherwise at
-the limit. The turbo decoder is one radix-4 max-log-MAP unit over the 16-state trellis. It
+decoding stops after the first iteration whose hard decisions have a zero syndrome when early
+stopping is enabled, and otherwise at the limit. The turbo decoder is one radix-4 max-log-MAP unit over the 16-state trellis. It
 processes two trellis steps per cycle with sliding windows of 18 radix-4 steps and computes the
 interleaver addresses as it goes. One iteration is a decoder-1 pass in natural order followed
 by a decoder-2 pass in interleaved order.
@@ -193,6 +193,14 @@ transpose buffer of one sub-column (S LLRs), because a posterior word gathers LL
 S/8 apart. The transpose may reuse the registers of the turbo window buffer, since a copy does
 not overlap turbo decoding. The punctured words are cleared, and the first iteration takes
 every old check message as 0.
+
+The syndrome is kept as one parity bit per check (1,536 at rate 1/2), cleared before each
+iteration. The last write of a sub-column in an iteration carries the final hard decisions of
+its eight variables, and each such write adds their signs to the parities of the checks that
+they meet, in every layer that reaches the sub-column. The parities are complete three cycles
+after the iteration's last check result, and the stop decision follows one cycle later. The
+next iteration has already started by then, so its first write is scheduled at least six
+cycles after that last result, and a stop discards it.
 
 Turbo mode
 ~~~~~~~~~~
