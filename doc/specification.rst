@@ -45,13 +45,15 @@ all bank-conflict stalls included. The figures ``bench_ldpc_cycles_per_codeword`
 ================= ======================= ================= ===================
 Code              Limit, cycles           Information rate  Source pacing
 ================= ======================= ================= ===================
-LDPC rate 1/2     11,500 at 10 iterations 12.2 Mb/s         22.5 cycles a beat
+LDPC rate 1/2     11,500 at 10 iterations 12.2 Mb/s         22.4 cycles a beat
 Turbo             18,000 at 8 iterations  13.6 Mb/s         20.1 cycles a beat
 ================= ======================= ================= ===================
 
 The information rate is k divided by the limit at 7.272 ns a cycle. The source pacing is the
-beat interval that delivers one codeword within the limit, and the budgets below assume a
-source at least that fast.
+longest beat interval, in tenths of a cycle, that delivers one codeword within the limit
+(11,500 / 512 and 18,000 / 894 cycles a beat, rounded down). The budgets below assume a
+source at least that fast. The testbench's sources are no slower: its workload run sends both
+codes at 20.0 cycles a beat, and its paced run sends turbo codewords at 20.1.
 
 LDPC budget
 ~~~~~~~~~~~
