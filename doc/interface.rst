@@ -53,15 +53,20 @@ taken. Expected lengths are 512 beats (LDPC rate 1/2), 384 (rate 2/3), 320 (rate
 894 (turbo). The symbol order is that of :doc:`arithmetic`.
 
 A codeword whose ``sym_last`` comes early is decoded with the missing LLRs at 0. One whose
-``sym_last`` comes late is decoded from its first expected beats, and the extra beats are
-dropped. Both are flagged by the length-error bit of the status.
+``sym_last`` comes late is closed at its last expected beat and decoded from its expected beats,
+and the extra beats are dropped up to its ``sym_last``, so it can leave on the decoded stream
+before its ``sym_last`` has been taken. Both are flagged by the length-error bit of the status.
 
-``sym_ready`` is low during a core reset, from the first ``clk_core`` edge after
-``rst_apb_n`` falls until the APB reset ends, after either reset until the core holds a full
-copy of the configuration, and while the input buffer is full. After every core reset,
-including the first one after power-up, the input drops every beat up to and including the
-next one with ``sym_last``. A source that starts at a codeword boundary therefore sends one
-beat with ``sym_last`` first, or loses its first codeword.
+``sym_ready`` is low during a core reset, during an APB reset from the second ``clk_core`` edge
+after ``rst_apb_n`` falls at the latest, and after either reset until the core holds a full
+copy of the configuration. It is also low while the input cannot frame the next beat: while the
+input ring is full, while two whole codewords wait for a decoder (whatever their length), while
+a short codeword is padded with zero words (one word a cycle), and for one cycle at most when a
+decoder's read of an input bank delays a ring write. The input holds up to two beats that it
+has not framed, so ``sym_ready`` falls once those are taken. After every core reset, including
+the first one after power-up, the input drops every beat up to and including the next one with
+``sym_last``. A source that starts at a codeword boundary therefore sends one beat with
+``sym_last`` first, or loses its first codeword.
 
 A beat, once offered, stays offered until it is taken, and so does a decoded beat
 (``dec_valid`` never falls before its beat is taken).
@@ -71,7 +76,8 @@ Decoded stream
 
 Each codeword gives 32 beats (LDPC, 1024 bits) or 56 beats (turbo, 1784 bits, the last
 beat with 24 bits and bits [31:24] at 0). Codewords leave in the order in which they
-arrived. ``dec_status`` is valid on the beat with ``dec_last`` and 0 on the others:
+arrived. ``dec_status`` is valid on the beat with ``dec_last``, and 0 on the other beats and
+while ``dec_valid`` is low:
 
 ====== ================= ========================================================
 Bits   Field             Meaning
@@ -82,13 +88,29 @@ Bits   Field             Meaning
 [7]    length_error      the codeword was short or long
 ====== ================= ========================================================
 
+With ``dec_ready`` high and no codeword ahead of it, a codeword's last decoded beat is taken
+within the number of ``clk_core`` cycles below after its last input beat is taken. The bounds
+are those of the largest iteration limit and hold at every limit. A short codeword takes one
+more cycle for every two missing beats.
+
+=============== ================ ============
+Code            Iteration limit  Cycles
+=============== ================ ============
+LDPC rate 1/2   15               15,264
+LDPC rate 2/3   15               11,683
+LDPC rate 4/5   15               10,118
+Turbo           8                18,068
+=============== ================ ============
+
 Registers
 ---------
 
 Registers are 32 bits wide at word addresses. A read or write of any other address, a write to
 a read-only register, or an access with ``apb_addr[1:0]`` not 0, completes with
 ``apb_slverr`` high, changes nothing and reads 0. A transfer completes in its first access
-cycle, except while the APB logic is held in reset.
+cycle, except while the APB logic is held in reset. A transfer whose setup phase falls while
+``rst_apb_n`` is low waits with ``apb_ready`` low and completes normally at the fourth or fifth
+``clk_apb`` edge after ``rst_apb_n`` rises, and a write takes effect then.
 
 ======= ============== ==== =======================================================
 Address Name           Type Function
@@ -100,7 +122,8 @@ Address Name           Type Function
 0x014   CONVERGED      RO   LDPC codewords sent with syndrome_ok
 0x018   LENGTH_ERRORS  RO   codewords sent with length_error
 0x01C   ITERATIONS     RO   sum of the iterations field over codewords sent
-0x020   CLEAR          WO   a write clears the four counters; reads 0 without error
+0x020   CLEAR          WO   a write clears the four counters (Clock domains and resets);
+                            reads 0 without error
 ======= ============== ==== =======================================================
 
 CONFIG fields:
@@ -114,6 +137,9 @@ Bits    Field        Reset Meaning
 [12]    early_stop   1     LDPC stops after the first clean iteration
 ======= ============ ===== ==============================================================
 
+Fields read back as written, also limits that act as another value (``ldpc_iter`` 0,
+``turbo_iter`` 0 and 9 to 15).
+
 Other CONFIG bits read 0. The counters count at the core and are copied to the APB domain as
 snapshots, and a read returns a value at most 64 ``clk_apb`` cycles old while the core is out
 of reset. During a core reset they keep their last snapshot, and the first snapshot after it
@@ -125,8 +151,34 @@ Clock domains and resets
 A CONFIG write is sent to the core by a handshake. A second write while the first is still
 crossing is sent when the first has arrived, so the core always ends with the last value
 written, also when a write follows an APB reset closely. ``config_pending`` is 1 from the
-write until the core's acknowledge has returned (a few ``clk_apb`` cycles after the core
-holds the value), and from either reset until the full copy has been acknowledged.
+write until the core's acknowledge has returned, and from either reset until the full copy has
+been acknowledged. It is 1 from the second ``clk_apb`` edge after either reset pin falls. CLEAR
+crosses by a handshake of its own in the same way, and a CLEAR written while an earlier one is
+still crossing clears the counters a second time.
+
+The bounds below count from the ``clk_apb`` edge that completes the write, or from the rise
+of the reset pin, in periods of ``clk_apb`` (Tapb) and ``clk_core`` (Tcore). The last column
+gives them at 137.5 MHz and 50 MHz.
+
+================================== ============================ ==================== ========
+Event                              Until                        Bound                Nominal
+================================== ============================ ==================== ========
+CONFIG write, config_pending 0     ``config_pending`` is 0      3 Tapb + 5 Tcore     96.4 ns
+CONFIG write, config_pending 1     ``config_pending`` is 0      5 Tapb + 10 Tcore    172.8 ns
+End of either reset                ``config_pending`` is 0      5 Tapb + 6 Tcore     143.7 ns
+Lone CLEAR write                   The core clears the counters 1 Tapb + 5 Tcore     56.4 ns
+Any other CLEAR write              The core clears the counters 3 Tapb + 10 Tcore    132.8 ns
+================================== ============================ ==================== ========
+
+The value of ``config_pending`` in a row is its value while the write completes. A STATUS read
+whose setup phase starts at the bound or later returns 0, and when a write and the end of a
+reset both apply, the later bound holds. A CLEAR write is lone when no other CLEAR was written
+in the 5 Tapb + 10 Tcore before it. Until a snapshot taken after a clear has arrived, the
+counters can read the counts from before it.
+
+These bounds, and the other cycle counts in this chapter that involve both clocks or a reset
+pin, hold for ``clk_core`` up to 137.5 MHz and ``clk_apb`` up to 50 MHz, with ``clk_core`` no
+slower than ``clk_apb``.
 
 ============================ ===========================================================
 Event                        Outcome
@@ -144,6 +196,11 @@ APB write and first beat     A CONFIG value that reaches the core in the same cy
 in one cycle                 codeword's first beat applies to the next codeword.
 CLEAR and a codeword end     A codeword that leaves in the cycle in which the core takes
 in one cycle                 the clear request is not counted.
+CLEAR and ``rst_apb_n``      A CLEAR is lost when ``rst_apb_n`` falls less than one
+falling                      ``clk_apb`` period after its write completed, although the
+                             write completed without error. It acts when ``rst_apb_n``
+                             falls after the bound of its clear in the table above. In
+                             between, it can be lost or act.
 First cycle after a reset    ``sym_ready`` is low in the first ``clk_core`` cycle and no
                              beat is taken. An APB access that starts in the first cycle
                              after ``rst_apb_n`` rises waits with ``apb_ready`` low until the
