@@ -96,9 +96,9 @@ more cycle for every two missing beats.
 =============== ================ ============
 Code            Iteration limit  Cycles
 =============== ================ ============
-LDPC rate 1/2   15               15,264
-LDPC rate 2/3   15               11,683
-LDPC rate 4/5   15               10,118
+LDPC rate 1/2   15               15,265
+LDPC rate 2/3   15               11,714
+LDPC rate 4/5   15               10,149
 Turbo           8                18,068
 =============== ================ ============
 
@@ -141,8 +141,8 @@ Fields read back as written, also limits that act as another value (``ldpc_iter`
 ``turbo_iter`` 0 and 9 to 15).
 
 Other CONFIG bits read 0. The counters count at the core and are copied to the APB domain as
-snapshots, and a read returns a value at most 64 ``clk_apb`` cycles old while the core is out
-of reset. During a core reset they keep their last snapshot, and the first snapshot after it
+snapshots. Once the core has been out of reset for 64 ``clk_apb`` cycles, a read returns a
+value at most 64 ``clk_apb`` cycles old. During a core reset they keep their last snapshot, and the first snapshot after it
 reads 0. An APB reset leaves the counters as they are. A counter read returns an
 undefined value until the first snapshot after power-up, which arrives within 64 ``clk_apb``
 cycles after both resets have ended. Counters wrap at 2^32.
