@@ -613,6 +613,11 @@ changed RTL (commit d9bbdfd) has 254 clock gates (218 before), 13,160 flip-flops
 (``make clock-gates``). After scan replacement its cells take 1,535,262 um2 (1,540,533 at
 freeze), a starting utilization of 55.8% in the frozen outline, which stays as it is.
 
+The LDPC stopping rule of :doc:`arithmetic` adds the parity bits of every check and their
+toggle logic to ``ldpc_decoder``. Synthesis of that RTL (commit 90d4b53, flow14) has 266 clock
+gates, 14,732 flip-flops, 216,774 cells and 2,894,585 um2, and after scan replacement its cells
+take 1,730,290 um2, a starting utilization of 61.0% in the same frozen outline.
+
 Project checks
 --------------
 
