@@ -63,6 +63,22 @@ MUTANTS = {
         "lemmas": [r"^u_siso\.backward_branch$", r"when:u_siso.backward_acs:^u_siso\.backward_branch$",
                    "implies:u_siso.backward_acs:u_siso.backward_enable"],
     },
+    "lane_q1": {
+        "site": "ldpc_lane.sv:103, lane_enable[5] stuck at 1 for lane 5's q1",
+        "edits": [("ldpc_decoder.sv",
+                   "      .enable           (lane_enable[l]),\n",
+                   "      .enable           (lane_enable[l]),\n      .q1_always        (l == 5),\n"),
+                  ("ldpc_lane.sv",
+                   "  input  logic        enable,\n",
+                   "  input  logic        enable,\n  input  logic        q1_always,\n"),
+                  ("ldpc_lane.sv",
+                   "    if (enable) begin\n      q1 <= subtract_q;\n",
+                   "    if (enable || q1_always) begin\n      q1 <= subtract_q;\n")],
+        "renames": ["ldpc_decoder", "ldpc_lane"],
+        "harness": "ldpc_decoder",
+        "lemmas": [r"^g_lane\[5\]\.u_lane\.(q1|q2|magnitude2|negative2|min1|min2|min_index|parity|negatives"
+                   r"|delay_line|updated|updated_late)\b"],
+    },
     "start_code": {
         "site": "decoder_control.sv:102, dispatch inverted for start_code",
         "edits": [("decoder_control.sv",

@@ -27,7 +27,7 @@ if [ "$1" = "--bad" ]; then
   exit 0
 fi
 
-names=${*:-start_code ldpc_rate codec_sign backward_step backward_branch row_reader}
+names=${*:-start_code ldpc_rate codec_sign backward_step backward_branch row_reader lane_q1}
 status=0
 for name in $names; do
   "$python" tb/formal/prove.py $name "$work" "$seconds" | tee "$work/$name.txt"
