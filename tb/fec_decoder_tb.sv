@@ -999,9 +999,11 @@ module fec_decoder_tb;
   // CLEAR request is worked out from the clocks instead. The request toggles on the third APB edge
   // after this drive point, and the core takes it in the cycle after its two synchronizer stages.
   // The toggle is kept 1 ns clear of core edges, to leave no doubt about the edge that samples it.
+  // From a sample point the sum lands exactly on an edge, where rounding can put it on either
+  // side, so half a picosecond is added to keep it off the edge.
   task automatic wait_timed_write(output longint take_cycle);
     real toggle_ns;
-    if (core_edge_after($realtime + sample_lead_ns) - 1 != core_cycle)
+    if (core_edge_after($realtime + sample_lead_ns + 0.0005) - 1 != core_cycle)
       stop_run("the core clock edges are not where the cycle count puts them");
     do begin
       wait_apb_drive();
@@ -1476,11 +1478,12 @@ module fec_decoder_tb;
   endtask
 
   // cycles from the last beat of one codeword, sent alone, to the end of its decoded stream
-  task automatic lone_codeword(input string name, input logic [31:0] config_value, output longint cycles);
+  task automatic lone_codeword(input string name, input int number, input logic [31:0] config_value,
+                               output longint cycles);
     longint last_beat_cycle;
 
     wait_drained();
-    run_case_as(name, 0, 1, config_value);
+    run_case_as(name, number, 1, config_value);
     wait_started();
     while (source_active)
       @(core_sample);
@@ -1491,25 +1494,41 @@ module fec_decoder_tb;
 
   // A codeword that stops early after k iterations must end no later than the same codeword at a
   // limit of k without early stopping, so the stop costs no cycles.
-  task automatic test_early_stop();
+  task automatic early_stop_cost(input string name, input int number);
     longint      early_cycles;
     longint      limit_cycles;
     logic [7:0]  status;
     logic [3:0]  iterations;
     logic [31:0] limit_config;
+    string       codeword;
 
-    status = case_status("ldpc12_noisy", 0);
+    status = case_status(name, number);
     iterations = status[5:2];
-    limit_config = (case_config("ldpc12_noisy") & ~32'h0000_10F0) | (32'(iterations) << 4);
-    phase = $sformatf("ldpc12_noisy codeword 0, early stop after iteration %0d", iterations);
-    lone_codeword("ldpc12_noisy", case_config("ldpc12_noisy"), early_cycles);
-    phase = $sformatf("ldpc12_noisy codeword 0, limit of %0d iterations without early stop", iterations);
-    lone_codeword("ldpc12_noisy", limit_config, limit_cycles);
-    $display("ldpc12_noisy codeword 0 ended %0d cycles after its last beat with early stop, %0d at a limit of %0d",
-             early_cycles, limit_cycles, iterations);
+    limit_config = (case_config(name) & ~32'h0000_10F0) | (32'(iterations) << 4);
+    codeword = $sformatf("%s codeword %0d", name, number);
+    phase = $sformatf("%s, early stop after iteration %0d", codeword, iterations);
+    lone_codeword(name, number, case_config(name), early_cycles);
+    phase = $sformatf("%s, limit of %0d iterations without early stop", codeword, iterations);
+    lone_codeword(name, number, limit_config, limit_cycles);
+    $display("%s ended %0d cycles after its last beat with early stop, %0d at a limit of %0d",
+             codeword, early_cycles, limit_cycles, iterations);
     if (early_cycles > limit_cycles)
-      report_error($sformatf("early stop after iteration %0d took %0d cycles more than a limit of %0d",
-                             iterations, early_cycles - limit_cycles, iterations));
+      report_error($sformatf("%s: early stop after iteration %0d took %0d cycles more than a limit of %0d",
+                             codeword, iterations, early_cycles - limit_cycles, iterations));
+  endtask
+
+  // The stop kills the tokens of the next iteration by its parity, so the codewords stop after an
+  // even and an odd count.
+  task automatic test_early_stop();
+    logic [7:0] even_status;
+    logic [7:0] odd_status;
+
+    even_status = case_status("ldpc12_noisy", 0);
+    odd_status = case_status("ldpc12_spread", 2);
+    if (even_status[2] != 1'b0 || odd_status[2] != 1'b1)
+      stop_run("ldpc12_noisy codeword 0 no longer stops after an even count, or ldpc12_spread codeword 2 after an odd one");
+    early_stop_cost("ldpc12_noisy", 0);
+    early_stop_cost("ldpc12_spread", 2);
     check_counters();
   endtask
 
@@ -1565,10 +1584,12 @@ module fec_decoder_tb;
     check_counters();
   endtask
 
-  // a rate 1/2 codeword that would be framed as rate 4/5 under the other CONFIG
+  // a rate 1/2 codeword that would be framed as rate 4/5 under the other CONFIG, then early_stop
   task automatic test_config_edge();
     logic [31:0] rate_half;
     logic [31:0] rate_four_fifths;
+    logic [31:0] early_on;
+    logic [31:0] early_off;
 
     rate_half = case_config("ldpc12_clean");
     rate_four_fifths = case_config("ldpc45_mix");
@@ -1583,6 +1604,31 @@ module fec_decoder_tb;
 
     phase = "CONFIG taken in the cycle before a first beat";
     config_at_first_beat("ldpc12_clean", rate_half, 1);
+    wait_drained();
+    check_counters();
+
+    // the same edges for a write that changes early_stop alone, on codewords whose iteration
+    // counts differ with early stop on and off
+    early_on = case_config("ldpc12_spread");
+    early_off = case_config("ldpc12_noes");
+    if ((early_on ^ early_off) != 32'h0000_1000)
+      stop_run($sformatf("ldpc12_spread and ldpc12_noes use CONFIG 0x%08h and 0x%08h, which differ in more than early_stop",
+                         early_on, early_off));
+    if (core_config != early_on) begin
+      apb_write_register(ADDRESS_CONFIG, early_on);
+      core_config = early_on;
+    end
+
+    phase = "early_stop cleared in the cycle of a first beat";
+    config_at_first_beat("ldpc12_spread", early_off, 0);
+    queue_case("ldpc12_noes", 0, 1);
+
+    phase = "early_stop set in the cycle of a first beat";
+    config_at_first_beat("ldpc12_noes", early_on, 0);
+    queue_case("ldpc12_spread", 0, 1);
+
+    phase = "early_stop cleared in the cycle before a first beat";
+    config_at_first_beat("ldpc12_noes", early_off, 1);
     wait_drained();
     check_counters();
   endtask
