@@ -119,7 +119,30 @@ it.
        first pass may start while the previous turbo codeword's deinterleave runs.
      - Bench run ``paced``.
 
+   * - C1
+     - The LDPC stopping rule on the zero syndrome. The specification said that the next
+       iteration's first write comes at least six cycles after the iteration's last check
+       result. At every rate its first check-memory write is requested four cycles after it, in
+       the decision cycle, and is dropped only because the kill is combinational in that cycle.
+     - Low
+     - The specification states the cycles and that the kill must act in the decision cycle,
+       and the schedule model's comment counts from its own reference cycle.
+     - Unit bench (``tb/unit/run_ldpc.sh``) and bench run ``ldpc12,early_stop,stopping``
+   * - C2
+     - Two LDPC unit-bench cases run back to back with more than 32,768 LLRs together. The
+       bench wrote past its LLR array, lost the first case's words and failed a pair whose
+       cases pass alone.
+     - Low
+     - The bench stops with an error when the cases exceed the array.
+     - Unit bench (``tb/unit/run_ldpc.sh``)
+
 The review also recomputed these budgets and found them met: the LDPC rate-1/2 and turbo
 cycle budgets with the fixes, the SRAM read path, the radix-4 loop, the port budgets, the north
 pin gap and the static drop. It noted that hold at the SRAM inputs will need delay cells at the
 fast corner. The figures of those budgets are derived in :doc:`specification`.
+
+Rows C1 and C2 come from a review of the stopping rule after it was written. It ran every rate,
+iteration limits 1 to 15 with early stopping on and off, back-to-back codewords of mixed rates,
+back-pressure on the decoded stream, and a core reset in each cycle around a decision, through
+the unit bench with a monitor that compared the 1,536 parity bits with the syndrome of the
+posterior memories at each of about 7,000 decisions. All of them matched.

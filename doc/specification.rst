@@ -201,8 +201,10 @@ iteration. The last write of a sub-column in an iteration carries the final hard
 its eight variables, and each such write adds their signs to the parities of the checks that
 they meet, in every layer that reaches the sub-column. The parities are complete three cycles
 after the iteration's last check result, and the stop decision follows one cycle later. The
-next iteration has already started by then, so its first write is scheduled at least six
-cycles after that last result, and a stop discards it.
+next iteration has already started by then. Its first check-memory write is requested in the
+decision cycle and its first posterior write one cycle later, and a stop drops both. The kill
+therefore acts in the cycle of the decision, and a register stage on it would let a
+speculative check write through.
 
 Turbo mode
 ~~~~~~~~~~

@@ -37,8 +37,9 @@ WRITE = 7
 COPY_FIRST_DECISION = 2
 COPY_DONE_TO_DECODE = 1
 BEGIN_TO_READ = 4
-# the syndrome of an iteration is complete four cycles after its last report, so the next
-# iteration's first write keeps six cycles clear of that report
+# decided is the last update of an iteration, one cycle before its last report. The parities
+# of its syndrome are complete three cycles after that report and the kill comes one cycle
+# later, so no write of the next iteration may reach a memory before decided + 6.
 KILL_MARGIN = 6
 DECODE_END_TO_OUTPUT = 5
 

@@ -149,6 +149,9 @@ module ldpc_decoder_tb;
       end
       beat++;
       taken = 0;
+      if (llr_total + expected > MAX_LLRS) begin
+        $fatal(1, "%s: the cases hold more than %0d LLRs", name, MAX_LLRS);
+      end
       word_base[codeword_count] = llr_total;
       for (int b = first; b < beat; b++) begin
         for (int i = 0; i < 4; i++) begin
