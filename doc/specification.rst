@@ -618,7 +618,8 @@ freeze), a starting utilization of 55.8% in the frozen outline, which stays as i
 The LDPC stopping rule of :doc:`arithmetic` adds the parity bits of every check and their
 toggle logic to ``ldpc_decoder``. Synthesis of that RTL (commit 90d4b53, flow14) has 266 clock
 gates, 14,732 flip-flops, 216,774 cells and 2,894,585 um2, and after scan replacement its cells
-take 1,730,290 um2, a starting utilization of 61.0% in the same frozen outline.
+take 1,730,290 um2, a starting utilization of 61.0% in the same frozen outline, which misses
+the specification's 56% and stands in the pending list.
 
 Project checks
 --------------
@@ -656,6 +657,10 @@ Check                              What it shows                                
                                    it, and no gate is clocked by another, on
                                    the synthesized netlist
 ================================== ============================================ ================
+
+``scripts/check_floorplan.tcl`` and ``scripts/measure_targets.tcl`` report a miss whose rule stands in ``signoff/pending`` (as
+``floorplan/RULE`` or ``targets/RULE``) as open instead of failed, and they fail on a pending
+row whose rule passes.
 
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~

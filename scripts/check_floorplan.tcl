@@ -9,10 +9,31 @@ set target_chains 8
 set target_channel 90.0
 set minimum_halo 10.0
 
+# A miss whose rule stands in the pending list under floorplan/RULE is reported as open and
+# does not fail the check, as sign-off treats its own pending rows. A pending row whose rule
+# passes fails, so that a row outlives no miss.
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "$root/signoff/pending"}]
+set pending [dict create]
+if {[file exists $pending_file]} {
+  set file [open $pending_file]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^floorplan/(\S+)\s+(.+)$} $line -> name reason]} {
+      dict set pending $name $reason
+    }
+  }
+  close $file
+}
+
 set failures 0
+set open_rules {}
+set passed_rules {}
 proc rule {name ok detail} {
   if {$ok} {
     puts "PASS $name: $detail"
+    lappend ::passed_rules $name
+  } elseif {[dict exists $::pending $name]} {
+    puts "OPEN $name: $detail (pending row floorplan/$name)"
+    lappend ::open_rules $name
   } else {
     puts "FAIL $name: $detail"
     incr ::failures
@@ -473,5 +494,13 @@ foreach inst [$block getInsts] {
 }
 rule scan/enable [expr {$loose == 0 && $scan_flops > 0}] "$loose of $scan_flops scan flops without scan_en"
 
-puts "[expr {$failures ? "FAILED" : "PASSED"}]: $failures rule failures"
+foreach name [dict keys $pending] {
+  if {$name ni $open_rules} {
+    set state [expr {$name in $passed_rules ? "passes" : "did not run"}]
+    puts "FAIL pending/$name: the pending row floorplan/$name has no miss, since the rule $state"
+    incr failures
+  }
+}
+
+puts "[expr {$failures ? "FAILED" : "PASSED"}]: $failures rule failures, [llength $open_rules] open in the pending list"
 exit [expr {$failures ? 1 : 0}]

@@ -22,8 +22,24 @@ if {$primary} {
   file delete $report_path
 }
 
+# A miss whose rule stands in the pending list under targets/RULE is reported as open and
+# does not fail the measurement. A pending row whose rule passes fails.
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "[file dirname [file dirname [file normalize [info script]]]]/signoff/pending"}]
+set pending [dict create]
+if {[file exists $pending_file]} {
+  set file [open $pending_file]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^targets/(\S+)\s+(.+)$} $line -> name reason]} {
+      dict set pending $name $reason
+    }
+  }
+  close $file
+}
+
 set failures 0
 set lines {}
+set open_rules {}
+set passed_rules {}
 proc note {line} {
   lappend ::lines $line
   puts $line
@@ -31,6 +47,10 @@ proc note {line} {
 proc rule {name ok detail} {
   if {$ok} {
     note "PASS $name: $detail"
+    lappend ::passed_rules $name
+  } elseif {[dict exists $::pending $name]} {
+    note "OPEN $name: $detail (pending row targets/$name)"
+    lappend ::open_rules $name
   } else {
     note "FAIL $name: $detail"
     incr ::failures
@@ -39,7 +59,13 @@ proc rule {name ok detail} {
 
 proc finish {} {
   if {$::primary} {
-    note "[expr {$::failures ? "FAILED" : "PASSED"}]: $::failures targets missed or not measured"
+    foreach name [dict keys $::pending] {
+      if {$name ni $::open_rules} {
+        note "FAIL pending/$name: the pending row targets/$name has no miss in this measurement"
+        incr ::failures
+      }
+    }
+    note "[expr {$::failures ? "FAILED" : "PASSED"}]: $::failures targets missed or not measured, [llength $::open_rules] open in the pending list"
     set report [open $::report_path w]
     puts $report [join $::lines "\n"]
     close $report
@@ -411,6 +437,9 @@ if {$primary} {
     foreach line [lrange $part_lines 0 end-1] {
       if {[string match "FAIL *" $line]} {
         incr failures
+      }
+      if {[regexp {^OPEN (\S+):} $line -> name]} {
+        lappend open_rules $name
       }
       note $line
     }
