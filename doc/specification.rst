@@ -658,9 +658,9 @@ Check                              What it shows                                
                                    the synthesized netlist
 ================================== ============================================ ================
 
-``scripts/check_floorplan.tcl`` and ``scripts/measure_targets.tcl`` report a miss whose rule stands in ``signoff/pending`` (as
-``floorplan/RULE`` or ``targets/RULE``) as open instead of failed, and they fail on a pending
-row whose rule passes.
+``scripts/check_floorplan.tcl`` and ``scripts/measure_targets.tcl`` report a miss whose rule
+stands in ``signoff/pending`` (as ``floorplan/RULE`` or ``targets/RULE``) as open instead of
+failed, and they fail on a pending row whose rule passes.
 
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
