@@ -52,7 +52,14 @@ clock tree          01:26   clk_core 1.924 / 2.364 / 2.614 ns, spread 0.690 ns (
                             2.017 / 2.369 / 2.623 ns, 0.607 ns); after repair setup
                             -0.818 ns at ``_401526_/GATE``, hold +0.048 ns
 global route        02:10   no overflow; repair from -1.209 ns on 1,393 endpoints to
-                            -0.274 ns on one endpoint, ``u_ldpc.g_lane[2].u_lane.updated[0]``
+                            -0.274 ns on one endpoint, ``u_ldpc.g_lane[2].u_lane.updated[0]``;
+                            159 hold buffers
+detailed route      03:27   no violations after 8 iterations (42 min), two antenna rounds
+routed block        03:47   sign-off's reading (parasitics, slack, electrical, clocks):
+                            setup -0.046 ns on 5 endpoints, hold -0.021 ns at fast on 4,
+                            21 pins over the capacitance limit and 10 over the slew limit
+                            at slow, 5 scan inputs without a port buffer (flow12's routed
+                            block: +0.015 ns and -0.035 ns)
 =================== ======= =============================================================
 
 The tree figures are ``scripts/measure_targets.tcl`` on the tree stage's database with
@@ -80,3 +87,15 @@ output stage's data registers (``_401526_/GATE``). The gate sits at its trunk ta
 while its 41 registers lie at x 1,948 to 2,209 um, so the path from ``dec_ready`` on the east
 edge crosses 550 um to the gate, through a nand2b_1 driving 0.174 pF. Global route's repair
 cleared it.
+
+Sign-off's extraction reads the routed block much closer to closure than the flow's estimate
+at global route. Its five setup misses are three turbo paths (``u_turbo.u_schedule.row_data``,
+-0.046 and -0.035 ns, and ``u_turbo.u_siso.u_buffer.entry``, -0.039 and -0.027 ns) and lane 2's
+``updated[0]`` at -0.017 ns. The hold misses are the input buffer's write data into
+``u_input1`` at the fast corner (-0.021 ns) and one path of the turbo LLR unit at slow
+(-0.006 ns). These are the kinds of miss that flow10's and flow12's ECO rounds repaired.
+
+.. image:: route_flow14.png
+
+The picture is flow14's routed block before the ECO rounds (``scripts/picture.py`` on
+``base/6_final.def``).
