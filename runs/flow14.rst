@@ -60,6 +60,12 @@ routed block        03:47   sign-off's reading (parasitics, slack, electrical, c
                             21 pins over the capacitance limit and 10 over the slew limit
                             at slow, 5 scan inputs without a port buffer (flow12's routed
                             block: +0.015 ns and -0.035 ns)
+ECO round 1         04:40   its timer: setup +0.163 ns, hold +0.048 ns after 25 limit
+                            fixes, 11 port buffers and 189 cells changed, 210 nets
+                            routed again
+``eco``, sign-off   04:50   setup +0.161 ns, hold +0.044 ns, slack 39 of 39 and clocks
+                            16 of 16 pass; one pin over the capacitance limit,
+                            ``u_post1.u_macro/A_DOUT[20]`` at 64.49 fF (at most 64)
 =================== ======= =============================================================
 
 The tree figures are ``scripts/measure_targets.tcl`` on the tree stage's database with
@@ -93,7 +99,19 @@ at global route. Its five setup misses are three turbo paths (``u_turbo.u_schedu
 -0.046 and -0.035 ns, and ``u_turbo.u_siso.u_buffer.entry``, -0.039 and -0.027 ns) and lane 2's
 ``updated[0]`` at -0.017 ns. The hold misses are the input buffer's write data into
 ``u_input1`` at the fast corner (-0.021 ns) and one path of the turbo LLR unit at slow
-(-0.006 ns). These are the kinds of miss that flow10's and flow12's ECO rounds repaired.
+(-0.006 ns). These are the kinds of miss that flow10's and flow12's ECO rounds repaired, and the first
+round repaired every one of them in sign-off's reading. Lane 2's endpoint, which the flow's
+estimate at global route read at -0.274 ns, was -0.017 ns in sign-off's extraction of the
+routed block, so the estimate's error on nets that detour round the banks also holds here.
+
+State at the end of the session
+-------------------------------
+
+The second ECO round was running when the working session ended, and every run stopped with
+it. Flow14 therefore has no sign-off verdict: the full ``signoff`` run, the hand-off views
+and the own checks (scan shift, four-state reset, targets, loop report) were not run on its
+blocks, nor DRC and LVS. The next run of ``make signoff`` starts again from a clean clone,
+since the build folder is not kept with the checkout.
 
 .. image:: route_flow14.png
 

@@ -52,6 +52,7 @@ flow12     e4e3431 ECO round 3 +0.154    0           +0.051      0 (GRT)        
 flow14     90d4b53 placement   -0.019    -0.029      -0.445      n/a            none  1,717,907    2235.84 x 1719.90
 flow14     90d4b53 clock tree  -0.818    n/a         +0.048      0 (GRT)        none  1,717,907    2235.84 x 1719.90
 flow14     90d4b53 routed      -0.046    -0.163      -0.021      0 (GRT)        0     1,717,907    2235.84 x 1719.90
+flow14     90d4b53 ECO round 1 +0.161    0           +0.044      0 (GRT)        0     1,717,907    2235.84 x 1719.90
 ========== ======= =========== ========= =========== =========== ============== ===== ============ ============================
 
 The routed row is signoff's timing with extracted parasitics (slow corner for setup, the

@@ -4,7 +4,7 @@
 
 ![Routed layout of flow12, the block that sign-off last passed, of the RTL of commit e4e3431 (byte for byte the picture of flow10b's final block)](runs/route_flow10.png)
 
-Main's RTL has no sign-off verdict yet. Since flow12, the LDPC decoder stops after the first iteration whose hard decisions have a zero syndrome and reports that syndrome as `syndrome_ok`, the APB counter copies keep their values over an APB reset and their last snapshot during a core reset, and no register loads from the pulse that one domain's reset makes in the other domain's handshake (specification, LDPC mode; interface, Registers). Flow14, `make signoff BUILD=build/flow NUM_CORES=12 SIGNOFF_FLAGS=--record` from a clean clone of commit 90d4b53, is the first layout of that RTL (`runs/flow14.rst`). It built the block through detailed routing with no violations, and sign-off's reading of the routed block before the ECO rounds gave setup -0.046 ns on 5 endpoints and hold -0.021 ns at fast; the ECO rounds and sign-off had not finished when this was written, so the block has no verdict. The RTL's parity bits raise the starting utilization in the outline fixed at RTL freeze to 61.0%, against the specification's 56%, which stands in the pending list. The block that `signoff` last passed is flow12's, of the RTL of commit e4e3431: `make signoff BUILD=build/flow NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean clone of that commit built it through three ECO rounds to the final block `eco3`, gave SIGNOFF PASS for `fec_decoder` (29 checks pass, none open, 5 not applicable), passed the hand-off views with their checks, the scan shift, the four-state reset check and the target measurement, and ended with exit status 0 after 7 h 22 min (`runs/flow12.rst`). Every stage of flow12 matched flow10 and flow10b to the last printed figure (`runs/flow10.rst`). That block is not signed off by the closure issue's terms either, because its clock aims are missed (see below and the pending row `clock_tree_aims`). In the table below, rows that name flow12 give that block's figures, and rows that name flow14 or main give those of main's RTL.
+Main's RTL has no sign-off verdict yet. Since flow12, the LDPC decoder stops after the first iteration whose hard decisions have a zero syndrome and reports that syndrome as `syndrome_ok`, the APB counter copies keep their values over an APB reset and their last snapshot during a core reset, and no register loads from the pulse that one domain's reset makes in the other domain's handshake (specification, LDPC mode; interface, Registers). Flow14, `make signoff BUILD=build/flow NUM_CORES=12 SIGNOFF_FLAGS=--record` from a clean clone of commit 90d4b53, is the first layout of that RTL (`runs/flow14.rst`). It built the block through detailed routing with no violations (sign-off's reading of the routed block: setup -0.046 ns on 5 endpoints, hold -0.021 ns at fast) and through the first ECO round, after which sign-off's reading of `eco` gave setup +0.161 ns and hold +0.044 ns with its slack and clocks checks passing and one SRAM output pin 0.49 fF over its capacitance limit. The working session ended in the second ECO round, so the block has no sign-off verdict, and DRC, LVS, the hand-off views and the own checks were not run on it. The RTL's parity bits raise the starting utilization in the outline fixed at RTL freeze to 61.0%, against the specification's 56%, which stands in the pending list. The block that `signoff` last passed is flow12's, of the RTL of commit e4e3431: `make signoff BUILD=build/flow NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean clone of that commit built it through three ECO rounds to the final block `eco3`, gave SIGNOFF PASS for `fec_decoder` (29 checks pass, none open, 5 not applicable), passed the hand-off views with their checks, the scan shift, the four-state reset check and the target measurement, and ended with exit status 0 after 7 h 22 min (`runs/flow12.rst`). Every stage of flow12 matched flow10 and flow10b to the last printed figure (`runs/flow10.rst`). That block is not signed off by the closure issue's terms either, because its clock aims are missed (see below and the pending row `clock_tree_aims`). In the table below, rows that name flow12 give that block's figures, and rows that name flow14 or main give those of main's RTL.
 
 Release 1.0 (tag `v1.0`, flow7, `runs/flow7.rst`, `doc/release.rst`) is the frozen RTL with the stock clock tree, and its hand-off views are the ones described in `doc/integration.rst`. Flow12's block differs from it by four changes, all in flow10 and flow12:
 
@@ -46,7 +46,7 @@ CI passed on a clean clone of commit bdc7e15, with an empty HOME, in 2,238 s whi
 - The clock aims of the closure issue (pending row `clock_tree_aims`): the input channel's tap is late on routed wires on every trunk tried, and the trunk from the clk_core pin to the centre is long.
 - The tree script and the ECO rounds time the nets that they change on Steiner estimates, which read optimistic on nets that detour round an SRAM. Flow10's second round missed hold by 0.030 ns at `u_input1` that way, which the third round mended (`runs/flow10.rst`).
 - Main's RTL has not been through `make signoff` to a verdict (flow14, `runs/flow14.rst`), so `gatesim`, `rtl`, `equiv`, timing, DRC, LVS and the own checks on a final block are not run on it.
-- Flow14's global route left one endpoint at -0.274 ns, `u_ldpc.g_lane[2].u_lane.updated[0]`, whose lane straddles the input banks so that its nets detour round them.
+- The flow's estimate at global route read flow14's `u_ldpc.g_lane[2].u_lane.updated[0]` at -0.274 ns, where sign-off's extraction read -0.017 ns: that lane straddles the input banks, and its nets detour round them where the estimate sees none.
 - The starting utilization of main's RTL in the frozen outline is 61.0% against 56% (pending rows): an exact syndrome stop needs a state bit per check, more area than the outline's tolerance.
 - Eight mutants that the bench leaves alive stand as argued (`runs/mutants.rst`): survivor 15 (`clear_acknowledge` never reset) is argued equivalent across two clocks, which the one-clock sby harnesses cannot express, and the proof of survivor 103 (`lane_enable[5]` stuck at 1 for `q1`) is undecided after 1,802 s. Sign-off's `rtl` check on flow12's block rested 18 of 41,123 compare points on 20,000 random cycles, as its note says.
 - The unit bench of the handshake units (`make reset-skew`) delays one domain's reset on the synchronizer side only, and the bounds of the interface's handshake table rest on their derivation from the RTL and a zero-delay simulation; metastability is not simulated.
