@@ -126,6 +126,10 @@ $(STAMPS)/gds.done: $(STAMPS)/route.done
 # left 5 setup endpoints and 8 capacitance pins, and flow10's second round sped up an SRAM
 # data input to mend its slew, which its timer read as +0.05 ns of hold and sign-off as
 # -0.03 ns: nets that a round changes are estimated, not extracted.
+# A round whose reading of the block before it passes parasitics, slack, electrical and clocks
+# (scripts/eco_reading_clean.sh) has nothing to repair, and its variant is a copy of that
+# block: a round changes nets that its timer only estimates, so a round on a clean block can
+# only add misses. A reading that the script can't read runs the round.
 # OpenROAD reads a script as it runs it, so each round runs a copy of the ECO scripts.
 # $(1) round's variant, $(2) the variant before it, $(3) the stamp before it
 define eco_round
@@ -138,17 +142,25 @@ $(STAMPS)/$(1)_signoff.done: $(3)
 
 $(STAMPS)/$(1).done: $(STAMPS)/$(1)_signoff.done $(STAMPS)/eco.sha
 	rm -rf $(WORK)/results/ihp-sg13g2/fec_decoder/$(1) $(WORK)/eco_scripts_$(1)
-	mkdir -p $(WORK)/results/ihp-sg13g2/fec_decoder/$(1) $(WORK)/eco_scripts_$(1)
-	cp flow/eco.tcl flow/eco_ties.tcl flow/eco_clock_slew.tcl flow/eco_limits.tcl $(WORK)/eco_scripts_$(1)/
-	cp $(WORK)/results/ihp-sg13g2/fec_decoder/$(2)/6_final.odb $(WORK)/results/ihp-sg13g2/fec_decoder/$(1)/6_0_route.odb
-	cp $(WORK)/results/ihp-sg13g2/fec_decoder/$(2)/6_final.sdc $(WORK)/results/ihp-sg13g2/fec_decoder/$(1)/6_0_route.sdc
-	ECO_SPEF_DIR=$(WORK)/signoff_$(2)/parasitics ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PORT_BUFFER=sg13g2_buf_4 $(ORFS) FLOW_VARIANT=$(1) CORNERS="slow fast typ" \
-	  run RUN_SCRIPT=$(WORK)/eco_scripts_$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	test -s $(WORK)/results/ihp-sg13g2/fec_decoder/$(1)/6_1_fill.odb
-	cp $(WORK)/results/ihp-sg13g2/fec_decoder/$(1)/6_1_fill.sdc $(WORK)/results/ihp-sg13g2/fec_decoder/$(1)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=$(1) do-6_report
-	$(ORFS) FLOW_VARIANT=$(1) do-gds
+	rm -rf $(WORK)/logs/ihp-sg13g2/fec_decoder/$(1) $(WORK)/reports/ihp-sg13g2/fec_decoder/$(1)
+	if sh scripts/eco_reading_clean.sh $(WORK)/signoff_$(2).log; then \
+	  echo "eco: $(2) has nothing to repair; $(1) is a copy of it"; \
+	  for kind in results logs reports; do \
+	    cp -a $(WORK)/$$$$kind/ihp-sg13g2/fec_decoder/$(2) $(WORK)/$$$$kind/ihp-sg13g2/fec_decoder/$(1); \
+	  done; \
+	else \
+	  mkdir -p $(WORK)/results/ihp-sg13g2/fec_decoder/$(1) $(WORK)/eco_scripts_$(1) && \
+	  cp flow/eco.tcl flow/eco_ties.tcl flow/eco_clock_slew.tcl flow/eco_limits.tcl $(WORK)/eco_scripts_$(1)/ && \
+	  cp $(WORK)/results/ihp-sg13g2/fec_decoder/$(2)/6_final.odb $(WORK)/results/ihp-sg13g2/fec_decoder/$(1)/6_0_route.odb && \
+	  cp $(WORK)/results/ihp-sg13g2/fec_decoder/$(2)/6_final.sdc $(WORK)/results/ihp-sg13g2/fec_decoder/$(1)/6_0_route.sdc && \
+	  ECO_SPEF_DIR=$(WORK)/signoff_$(2)/parasitics ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PORT_BUFFER=sg13g2_buf_4 $(ORFS) FLOW_VARIANT=$(1) CORNERS="slow fast typ" \
+	    run RUN_SCRIPT=$(WORK)/eco_scripts_$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	  test -s $(WORK)/results/ihp-sg13g2/fec_decoder/$(1)/6_1_fill.odb && \
+	  cp $(WORK)/results/ihp-sg13g2/fec_decoder/$(1)/6_1_fill.sdc $(WORK)/results/ihp-sg13g2/fec_decoder/$(1)/6_final.sdc && \
+	  $(ORFS) FLOW_VARIANT=$(1) do-6_report && \
+	  $(ORFS) FLOW_VARIANT=$(1) do-gds; \
+	fi
 	touch $$@
 endef
 $(eval $(call eco_round,eco,base,$(STAMPS)/gds.done))
