@@ -85,4 +85,4 @@ bash .ci/run
 
 It runs `signoff run signoff/fec_decoder.toml --only lock,design,bench,coverage,mutants`, the unit bench of the two handshake units with one domain's reset reaching a synchronizer late (`make reset-skew`), the flow through legal placement with its checks (`make ci-flow`), the check that no register sits behind two clock gates on the synthesized netlist (`make clock-gates`), `signoff run --early` on that placement (`make early`) and the floorplan and scan check with the frozen outline (`make check-floorplan`), which reports a miss that stands in `signoff/pending` as open. A clean clone of commit bdc7e15 with an empty HOME passed it in 2,238 s beside a flow run (1,304 s on an idle machine at commit 78abb8f).
 
-`make signoff` builds the block from synthesis to GDS, runs the ECO stage (`make eco`), and then runs `signoff` and the project's own checks on the final block: the hand-off views (`make views`: GDS, LEF, Liberty and SPEF by corner, netlist, one SDC a mode with literal figures, and the loop report, all from sign-off's extraction, with a check of the layout views and of each SDC against sign-off's slacks), the scan shift check, the four-state reset check and the target measurement. `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`. The ECO stage is three rounds on the routed database (`flow/eco.tcl` with `eco_ties.tcl`, `eco_limits.tcl` and `eco_clock_slew.tcl`); each starts from `signoff`'s own extraction of the block before it (`signoff run --only parasitics,slack,electrical,clocks`) and writes a flow variant, `eco`, `eco2` and then `eco3`, the final block. Flow12 took 7 h from a clean clone to the end of sign-off and 7 h 22 min to the end of its own checks, at 8 threads while other runs shared the machine (about 5 h 15 min for flow10 and flow10b, `runs/flow10.rst`); `signoff` with DRC needs about 20 GB. `make bad-inputs` runs each of the project's own checks on a planted fault, which it must fail. `make proofs` runs sby on the mutants that the bench leaves alive (`runs/mutants.rst`). `make rc-calibration` fits the flow's wire RC (`flow/parasitics.tcl`) to sign-off's extraction of the routed block and sets the flow's timing at global route beside sign-off's (`runs/rc_calibration.rst`).
+`make signoff` builds the block from synthesis to GDS, runs the ECO stage (`make eco`), and then runs `signoff` and the project's own checks on the final block: the hand-off views (`make views`: GDS, LEF, Liberty and SPEF by corner, netlist, one SDC a mode with literal figures, and the loop report, all from sign-off's extraction, with a check of the layout views and of each SDC against sign-off's slacks), the scan shift check, the four-state reset check and the target measurement. `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`. The ECO stage is three rounds on the routed database (`flow/eco.tcl` with `eco_ties.tcl`, `eco_limits.tcl` and `eco_clock_slew.tcl`); each starts from `signoff`'s own extraction of the block before it (`signoff run --only parasitics,slack,electrical,clocks`) and writes a flow variant, `eco`, `eco2` and then `eco3`, the final block. A round whose reading of the block before it passes those four checks has nothing to repair, and its variant is a copy of that block (`scripts/eco_reading_clean.sh`; any other reading, or one that the script can't read, runs the round). Flow12 took 7 h from a clean clone to the end of sign-off and 7 h 22 min to the end of its own checks, at 8 threads while other runs shared the machine (about 5 h 15 min for flow10 and flow10b, `runs/flow10.rst`); `signoff` with DRC needs about 20 GB. `make bad-inputs` runs each of the project's own checks on a planted fault, which it must fail. `make proofs` runs sby on the mutants that the bench leaves alive (`runs/mutants.rst`). `make rc-calibration` fits the flow's wire RC (`flow/parasitics.tcl`) to sign-off's extraction of the routed block and sets the flow's timing at global route beside sign-off's (`runs/rc_calibration.rst`).
