@@ -11,13 +11,22 @@
 # are left to the clock step. One pass only: a changed net keeps its extracted wires in the
 # timer until it is routed again, so a second pass would buffer the same SRAM output twice
 # (seen in a trial on flow4's first-round result).
+# The timer's list of violators (report_check_types -violators, like
+# sta::max_capacitance_violation_count) leaves out a pin that is less than about 1 fF over its
+# capacitance limit: on flow15's eco2, with sign-off's extraction, it listed no pin while the
+# same timer printed u_post1.u_macro/A_DOUT[20] at 64.49 fF against 64 (slack -0.0005 pF),
+# the pin that sign-off failed. The pins are therefore taken from the worst ones of each
+# check, listed with their slack, and a pin counts when its slack is less than
+# ECO_LIMIT_MARGIN (a fraction of its limit, 0.01 by default).
 proc eco_limit_pins {} {
+  set margin [expr {[info exists ::env(ECO_LIMIT_MARGIN)] ? $::env(ECO_LIMIT_MARGIN) : 0.01}]
   set report [file join $::env(REPORTS_DIR) eco_limits.rpt]
-  report_check_types -max_capacitance -max_slew -violators > $report
+  report_check_types -max_capacitance -max_slew -max_count 1000 -digits 6 > $report
   set pins {}
   set stream [open $report]
   foreach line [split [read $stream] "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
+    if {[regexp {^(\S+)\s+([-0-9.e]+)\s+[-0-9.e]+\s+([-0-9.e]+)\s+\((VIOLATED|MET)\)} $line -> pin limit slack]
+        && $slack < $margin * $limit} {
       lappend pins $pin
     }
   }

@@ -4,7 +4,7 @@
 
 ![Routed layout of flow12, the block that sign-off last passed, of the RTL of commit e4e3431 (byte for byte the picture of flow10b's final block)](runs/route_flow10.png)
 
-Main's RTL has no sign-off verdict yet. Since flow12, the LDPC decoder stops after the first iteration whose hard decisions have a zero syndrome and reports that syndrome as `syndrome_ok`, the APB counter copies keep their values over an APB reset and their last snapshot during a core reset, and no register loads from the pulse that one domain's reset makes in the other domain's handshake (specification, LDPC mode; interface, Registers). Flow14, `make signoff BUILD=build/flow NUM_CORES=12 SIGNOFF_FLAGS=--record` from a clean clone of commit 90d4b53, is the first layout of that RTL (`runs/flow14.rst`). It built the block through detailed routing with no violations (sign-off's reading of the routed block: setup -0.046 ns on 5 endpoints, hold -0.021 ns at fast) and through the first ECO round, after which sign-off's reading of `eco` gave setup +0.161 ns and hold +0.044 ns with its slack and clocks checks passing and one SRAM output pin 0.49 fF over its capacitance limit. The working session ended in the second ECO round, so the block has no sign-off verdict, and DRC, LVS, the hand-off views and the own checks were not run on it. The RTL's parity bits raise the starting utilization in the outline fixed at RTL freeze to 61.0%, against the specification's 56%, which stands in the pending list. The block that `signoff` last passed is flow12's, of the RTL of commit e4e3431: `make signoff BUILD=build/flow NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean clone of that commit built it through three ECO rounds to the final block `eco3`, gave SIGNOFF PASS for `fec_decoder` (29 checks pass, none open, 5 not applicable), passed the hand-off views with their checks, the scan shift, the four-state reset check and the target measurement, and ended with exit status 0 after 7 h 22 min (`runs/flow12.rst`). Every stage of flow12 matched flow10 and flow10b to the last printed figure (`runs/flow10.rst`). That block is not signed off by the closure issue's terms either, because its clock aims are missed (see below and the pending row `clock_tree_aims`). In the table below, rows that name flow12 give that block's figures, and rows that name flow14 or main give those of main's RTL.
+Main's RTL has no sign-off verdict yet. Since flow12, the LDPC decoder stops after the first iteration whose hard decisions have a zero syndrome and reports that syndrome as `syndrome_ok`, the APB counter copies keep their values over an APB reset and their last snapshot during a core reset, and no register loads from the pulse that one domain's reset makes in the other domain's handshake (specification, LDPC mode; interface, Registers). Flow15, `make signoff BUILD=build/flow NUM_CORES=12 SIGNOFF_FLAGS=--record` from a clean clone of commit 592847e, is the first run of that RTL through the three ECO rounds into `signoff` (`runs/flow15.rst`); flow14 (`runs/flow14.rst`), the same RTL and flow scripts, ended in the second round. In flow15, every ECO round's sign-off reading passes `parasitics`, `slack` and `clocks` from the first round on (setup +0.1615 ns, hold +0.0506 ns after the second), but `electrical` fails on `eco`, `eco2` and the final block `eco3` on one pin, the SRAM output `u_post1.u_macro/A_DOUT[20]` at 64.49 fF against its limit of 64 fF at slow. The ECO script took its pins from the timer's list of violators, which leaves out a pin less than about 1 fF over its limit, so no round repaired it; `flow/eco_limits.tcl` now takes every pin whose slack is under 1% of its limit from the timer's worst pins, and on flow15's `eco2` it finds that pin and five more near their limits where the old list found none. That change has not been through a round yet. In flow15's full `signoff` run of `eco3`, every check that had ended at 11:30 other than `electrical` passed or did not apply, and `drc` was still running (see `runs/flow15.rst` for how it ended). The RTL's parity bits raise the starting utilization in the outline fixed at RTL freeze to 61.0%, against the specification's 56%, which stands in the pending list. The block that `signoff` last passed is flow12's, of the RTL of commit e4e3431: `make signoff BUILD=build/flow NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean clone of that commit built it through three ECO rounds to the final block `eco3`, gave SIGNOFF PASS for `fec_decoder` (29 checks pass, none open, 5 not applicable), passed the hand-off views with their checks, the scan shift, the four-state reset check and the target measurement, and ended with exit status 0 after 7 h 22 min (`runs/flow12.rst`). Every stage of flow12 matched flow10 and flow10b to the last printed figure (`runs/flow10.rst`). That block is not signed off by the closure issue's terms either, because its clock aims are missed (see below and the pending row `clock_tree_aims`). In the table below, rows that name flow12 give that block's figures, and rows that name flow14, flow15 or main give those of main's RTL.
 
 Release 1.0 (tag `v1.0`, flow7, `runs/flow7.rst`, `doc/release.rst`) is the frozen RTL with the stock clock tree, and its hand-off views are the ones described in `doc/integration.rst`. Flow12's block differs from it by four changes, all in flow10 and flow12:
 
@@ -15,7 +15,7 @@ Release 1.0 (tag `v1.0`, flow7, `runs/flow7.rst`, `doc/release.rst`) is the froz
 
 The closure issue aims at a clk_core insertion of at most 2.5 ns at slow over every register and SRAM clock pin and a register skew of at most 0.35 ns, with the SRAMs at a stated offset ahead. On flow12's final block, `scripts/measure_targets.tcl` with the flow's extraction reads a latest pin of 2.594 ns and a register skew of 0.863 ns at slow, against 2.623 ns and 0.504 ns at its tree stage: 98% of the pins arrive within 0.38 ns, and the latest 25 are the input registers in the channel between the input banks, whose tap's nets detour round the banks (`runs/flow12.rst`). Three trunk designs have missed the insertion aim at the tree stage, each with the cause that the next one addressed (`runs/cts_trunk.rst`): main's trunk (flow12, 2.623 ns and 0.504 ns), the trunk with each larger gate on its own copy of the H-tree (h6 on flow12's placement, 2.578 ns and 0.416 ns), and that trunk with split runs for the gates at the centre and buf_1 in the sizing pass (h7b, 2.536 ns and 0.348 ns, and 2.927 ns and 1.021 ns once routed, with 98% of its pins within 0.22 ns). The h6 and h7 scripts were kept on branches outside main, which this checkout does not hold. On routed wires every one of them is late at one tap, the one that clocks the input registers in the channel between the input banks, whose nets detour round the banks where the tree script's Steiner estimate sees none. The insertion also carries 1,657 um of trunk from the pin at x 1,932 um to the centre (about 0.94 ns), which a pin nearer the north edge's west end would shorten by about 0.3 ns (an estimate, not built).
 
-CI passed on a clean clone of commit bdc7e15, with an empty HOME, in 2,238 s while flow14 was routing on 12 of the machine's 15 cores; the commits after it change only records and documents.
+CI passed on a clean clone of commit 6eff4cb, with an empty HOME, in 1,500 s at low priority beside flow15 on 12 of the machine's 15 cores; the commits after it change the ECO script (`flow/eco_limits.tcl`, which CI does not run), records and documents.
 
 ## Targets
 
@@ -45,7 +45,7 @@ CI passed on a clean clone of commit bdc7e15, with an empty HOME, in 2,238 s whi
 
 - The clock aims of the closure issue (pending row `clock_tree_aims`): the input channel's tap is late on routed wires on every trunk tried, and the trunk from the clk_core pin to the centre is long.
 - The tree script and the ECO rounds time the nets that they change on Steiner estimates, which read optimistic on nets that detour round an SRAM. Flow10's second round missed hold by 0.030 ns at `u_input1` that way, which the third round mended (`runs/flow10.rst`).
-- Main's RTL has not been through `make signoff` to a verdict (flow14, `runs/flow14.rst`), so `gatesim`, `rtl`, `equiv`, timing, DRC, LVS and the own checks on a final block are not run on it.
+- Main's RTL has no passing sign-off: flow15's final block fails `electrical` on one SRAM output pin 0.49 fF over its capacitance limit, which the ECO script did not see (`runs/flow15.rst`). The corrected script has been tried on flow15's `eco2` only, not through a round and sign-off.
 - The flow's estimate at global route read flow14's `u_ldpc.g_lane[2].u_lane.updated[0]` at -0.274 ns, where sign-off's extraction read -0.017 ns: that lane straddles the input banks, and its nets detour round them where the estimate sees none.
 - The starting utilization of main's RTL in the frozen outline is 61.0% against 56% (pending rows): an exact syndrome stop needs a state bit per check, more area than the outline's tolerance.
 - Eight mutants that the bench leaves alive stand as argued (`runs/mutants.rst`): survivor 15 (`clear_acknowledge` never reset) is argued equivalent across two clocks, which the one-clock sby harnesses cannot express, and the proof of survivor 103 (`lane_enable[5]` stuck at 1 for `q1`) is undecided after 1,802 s. Sign-off's `rtl` check on flow12's block rested 18 of 41,123 compare points on 20,000 random cycles, as its note says.
