@@ -43,9 +43,19 @@ ECO round 2         09:46   its timer: setup +0.161 ns, hold +0.051 ns; 4 hold b
                             same pin at 64.49 fF, so round 3 runs
 ECO round 3         10:31   1 cell changed, 1 net routed again; ``eco_limits.tcl``: no
                             pin over a limit, no fix
-sign-off            running every check but ``drc`` has ended: ``electrical`` fails on
-                    at 11:30 the same pin; the 28 others pass or do not apply
+sign-off            not     every check but ``drc`` had ended by 11:30: ``electrical``
+                    ended   fails on the same pin; the 28 others pass or do not apply;
+                            ``lvs`` passed in 2,125 s. The session ended at about 11:45
+                            with ``drc`` still running, which stopped the run: flow15 has
+                            no verdict, and ``make views``, the scan shift, the four-state
+                            reset check and the target measurement never ran on it
 =================== ======= =============================================================
+
+A trial round outside make, ``eco4`` (the ECO scripts of commit 7688535 on ``eco3`` with
+sign-off's extraction of it, 8 threads), made six limit fixes: a ``sg13g2_buf_8`` after
+each of four SRAM outputs and two upsized drivers. The session ended before its sign-off
+reading had been read, so its result is unknown, and nothing of it is in the repository
+but this note.
 
 The pin that no round repaired
 ------------------------------
