@@ -91,7 +91,9 @@ Bits   Field             Meaning
 With ``dec_ready`` high and no codeword ahead of it, a codeword's last decoded beat is taken
 within the number of ``clk_core`` cycles below after its last input beat is taken. The bounds
 are those of the largest iteration limit and hold at every limit. A short codeword takes one
-more cycle for every two missing beats.
+more cycle for every two missing beats. The turbo figure includes up to 108 cycles in which the
+first pass of a following turbo codeword holds the output deinterleave, and without a turbo
+codeword behind it the bound is 18,068.
 
 =============== ================ ============
 Code            Iteration limit  Cycles
@@ -99,7 +101,7 @@ Code            Iteration limit  Cycles
 LDPC rate 1/2   15               15,265
 LDPC rate 2/3   15               11,714
 LDPC rate 4/5   15               10,149
-Turbo           8                18,068
+Turbo           8                18,176
 =============== ================ ============
 
 Registers
