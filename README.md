@@ -2,55 +2,54 @@
 
 `fec_decoder` is the CCSDS telemetry decoder of a ground-receiver chip, for the turbo code (k=1784, rate 1/2) and the AR4JA LDPC codes (k=1024, rates 1/2, 2/3 and 4/5). It is a hard macro on IHP SG13G2 with a 137.5 MHz core clock and seven SRAM macros, planned at 95,000 synthesized logic cells (first estimated at 32,000 placed cells).
 
-![Routed layout of flow12, the block that sign-off last passed, of the RTL of commit e4e3431 (byte for byte the picture of flow10b's final block)](runs/route_flow10.png)
+![Routed layout of flow16, main's block, to which sign-off gave SIGNOFF PASS](runs/route_flow16.png)
 
-Main's RTL has no sign-off verdict yet. Since flow12, the LDPC decoder stops after the first iteration whose hard decisions have a zero syndrome and reports that syndrome as `syndrome_ok`, the APB counter copies keep their values over an APB reset and their last snapshot during a core reset, and no register loads from the pulse that one domain's reset makes in the other domain's handshake (specification, LDPC mode; interface, Registers). Flow15, `make signoff BUILD=build/flow NUM_CORES=12 SIGNOFF_FLAGS=--record` from a clean clone of commit 592847e, is the first run of that RTL through the three ECO rounds into `signoff` (`runs/flow15.rst`); flow14 (`runs/flow14.rst`), the same RTL and flow scripts, ended in the second round. In flow15, every ECO round's sign-off reading passes `parasitics`, `slack` and `clocks` from the first round on (setup +0.1615 ns, hold +0.0506 ns after the second), but `electrical` fails on `eco`, `eco2` and the final block `eco3` on one pin, the SRAM output `u_post1.u_macro/A_DOUT[20]` at 64.49 fF against its limit of 64 fF at slow. The ECO script took its pins from the timer's list of violators, which leaves out a pin less than about 1 fF over its limit, so no round repaired it; `flow/eco_limits.tcl` now takes every pin whose slack is under 1% of its limit from the timer's worst pins, and on flow15's `eco2` it finds that pin and five more near their limits where the old list found none. That change has not been through a round yet. In flow15's full `signoff` run of `eco3`, every check that had ended at 11:30 other than `electrical` passed or did not apply, and `drc` was still running (see `runs/flow15.rst` for how it ended). The RTL's parity bits raise the starting utilization in the outline fixed at RTL freeze to 61.0%, against the specification's 56%, which stands in the pending list. The block that `signoff` last passed is flow12's, of the RTL of commit e4e3431: `make signoff BUILD=build/flow NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean clone of that commit built it through three ECO rounds to the final block `eco3`, gave SIGNOFF PASS for `fec_decoder` (29 checks pass, none open, 5 not applicable), passed the hand-off views with their checks, the scan shift, the four-state reset check and the target measurement, and ended with exit status 0 after 7 h 22 min (`runs/flow12.rst`). Every stage of flow12 matched flow10 and flow10b to the last printed figure (`runs/flow10.rst`). That block is not signed off by the closure issue's terms either, because its clock aims are missed (see below and the pending row `clock_tree_aims`). In the table below, rows that name flow12 give that block's figures, and rows that name flow14, flow15 or main give those of main's RTL.
+Flow16, `make signoff BUILD=build/flow NUM_CORES=12 SIGNOFF_FLAGS=--record` from a clean clone of commit 7688535, gave SIGNOFF PASS for `fec_decoder` on main's RTL (28 checks pass, none open, and `lock`, `frozen`, `rebuilt`, `levels`, `faults` and `record` do not apply), passed the hand-off views with their checks, the scan shift, the four-state reset check and the target measurement, and ended with exit status 0 after 3 h 12 min (`runs/flow16.rst`). `lock` does not apply in a clone outside the project's workspace, and `signoff run --only lock` in the workspace passed on the same limits file. The first ECO round repaired every miss of sign-off's reading of the routed block, so the second and third rounds copied it, and the final block `eco3` is that round's. Since flow12, the LDPC decoder stops after the first iteration whose hard decisions have a zero syndrome and reports that syndrome as `syndrome_ok`, the APB counter copies keep their values over an APB reset and their last snapshot during a core reset, and no register loads from the pulse that one domain's reset makes in the other domain's handshake (specification, LDPC mode; interface, Registers). The ECO script takes every pin within 1% of its slew or capacitance limit from the timer's worst pins, because the timer's violator list leaves out a pin less than about 1 fF over its limit, which kept flow15's final block from passing `electrical` (`runs/flow15.rst`). Two misses stand in the pending list. The RTL's parity bits raise the starting utilization in the outline fixed at RTL freeze to 61.0%, against the specification's 56%, and the clock aims of the closure issue are missed (see below and the pending row `clock_tree_aims`), so the block is not signed off by the closure issue's terms. Every figure in the table below is flow16's unless its row names another run.
 
-Release 1.0 (tag `v1.0`, flow7, `runs/flow7.rst`, `doc/release.rst`) is the frozen RTL with the stock clock tree, and its hand-off views are the ones described in `doc/integration.rst`. Flow12's block differs from it by four changes, all in flow10 and flow12:
+Release 1.0 (tag `v1.0`, flow7, `runs/flow7.rst`, `doc/release.rst`) is the frozen RTL with the stock clock tree, and its hand-off views are the ones described in `doc/integration.rst`. Main's block differs from it by the RTL changes above and by four changes made in flow10 and flow12:
 
 - Post-freeze RTL (specification, Changes after freeze): every register sits behind at most one clock gate, since the decoders run on `clk` with the pass and decode enables folded into the registers' own enables, and the turbo pass enables, recompute taps and LDPC lane enables are replicated for each group of registers that they drive.
-- An own clk_core tree (`flow/clock_trunk.tcl`, `runs/cts_trunk.rst`): an H-tree of buf_16 from the north pin to 64 taps, two cluster levels, each gate in place of a cluster stage, SRAM branches ahead of their capture registers, and no delay chains. Sign-off reads a mean clk_core arrival of 2.07 ns at slow, against 4.14 ns in release 1.0.
+- An own clk_core tree (`flow/clock_trunk.tcl`, `runs/cts_trunk.rst`): an H-tree of buf_16 from the north pin to 64 taps, two cluster levels, each gate in place of a cluster stage, SRAM branches ahead of their capture registers, and no delay chains. Sign-off reads a mean clk_core arrival of 2.17 ns at slow on flow16's block, against 4.14 ns in release 1.0.
 - Per-layer wire resistance and capacitance fitted to sign-off's extraction (`runs/rc_calibration.rst`), with 0.1 ns of setup margin at global route. Flow12's routed block read +0.015 ns of setup in sign-off before any ECO round, against -0.021 ns in the flow's own estimate at global route.
 - A partial placement blockage over the input banks' channel for global placement (`flow/input_channel.tcl`), after flow8 and flow9 stopped in global route with nets across the banks, and the north pins on Metal4, as the specification places them.
 
-The closure issue aims at a clk_core insertion of at most 2.5 ns at slow over every register and SRAM clock pin and a register skew of at most 0.35 ns, with the SRAMs at a stated offset ahead. On flow12's final block, `scripts/measure_targets.tcl` with the flow's extraction reads a latest pin of 2.594 ns and a register skew of 0.863 ns at slow, against 2.623 ns and 0.504 ns at its tree stage: 98% of the pins arrive within 0.38 ns, and the latest 25 are the input registers in the channel between the input banks, whose tap's nets detour round the banks (`runs/flow12.rst`). Three trunk designs have missed the insertion aim at the tree stage, each with the cause that the next one addressed (`runs/cts_trunk.rst`): main's trunk (flow12, 2.623 ns and 0.504 ns), the trunk with each larger gate on its own copy of the H-tree (h6 on flow12's placement, 2.578 ns and 0.416 ns), and that trunk with split runs for the gates at the centre and buf_1 in the sizing pass (h7b, 2.536 ns and 0.348 ns, and 2.927 ns and 1.021 ns once routed, with 98% of its pins within 0.22 ns). The h6 and h7 scripts were kept on branches outside main, which this checkout does not hold. On routed wires every one of them is late at one tap, the one that clocks the input registers in the channel between the input banks, whose nets detour round the banks where the tree script's Steiner estimate sees none. The insertion also carries 1,657 um of trunk from the pin at x 1,932 um to the centre (about 0.94 ns), which a pin nearer the north edge's west end would shorten by about 0.3 ns (an estimate, not built).
+The closure issue aims at a clk_core insertion of at most 2.5 ns at slow over every register and SRAM clock pin and a register skew of at most 0.35 ns, with the SRAMs at a stated offset ahead. On flow16's final block, `scripts/measure_targets.tcl` with the flow's extraction reads a latest pin of 2.853 ns and a register skew of 1.062 ns at slow. 99% of the pins arrive by 2.374 ns, and the latest are in the west, around the channel between the input banks (x 279 to 373 um): two of the input banks' read registers, and LDPC registers on gated leaf nets, eleven of them lane 1's `updated` and `updated_late` (a scratch OpenSTA session on the same database and extraction, `runs/flow16.rst`). Flow12's block, of the earlier RTL, read 2.594 ns and 0.863 ns, with its latest 25 pins on the input registers in that channel, whose tap's nets detour round the banks (`runs/flow12.rst`). Three trunk designs have missed the insertion aim at the tree stage, each with the cause that the next one addressed (`runs/cts_trunk.rst`): main's trunk (flow12, 2.623 ns and 0.504 ns), the trunk with each larger gate on its own copy of the H-tree (h6 on flow12's placement, 2.578 ns and 0.416 ns), and that trunk with split runs for the gates at the centre and buf_1 in the sizing pass (h7b, 2.536 ns and 0.348 ns, and 2.927 ns and 1.021 ns once routed, with 98% of its pins within 0.22 ns). The h6 and h7 scripts were kept on branches outside main, which this checkout does not hold. On routed wires every one of them is late at one tap, the one that clocks the input registers in the channel between the input banks, whose nets detour round the banks where the tree script's Steiner estimate sees none. The insertion also carries 1,657 um of trunk from the pin at x 1,932 um to the centre (about 0.94 ns), which a pin nearer the north edge's west end would shorten by about 0.3 ns (an estimate, not built).
 
-CI passed on a clean clone of commit 6eff4cb, with an empty HOME, in 1,500 s at low priority beside flow15 on 12 of the machine's 15 cores; the commits after it change the ECO script (`flow/eco_limits.tcl`, which CI does not run), records and documents.
+CI passed at the landing of commit 7688535 in 1,426 s; the commits after it change documents and records only.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 137.5 MHz at slow, 1.08 V, 125 C with OCV; hold also at fast | setup +0.154 ns at slow, hold +0.051 ns at fast (+0.062 ns at slow) over 56,625 endpoints (signoff `slack`: pass) | flow12 eco3, signoff |
-| APB clock | 50 MHz, asynchronous to the core | in the same sign-off timing: pass | flow12 eco3, signoff |
+| Core clock | 137.5 MHz at slow, 1.08 V, 125 C with OCV; hold also at fast | setup +0.158 ns at slow, hold +0.044 ns at fast (+0.051 ns at slow) over 62,720 timed endpoints (signoff `slack`: pass) | flow16 eco3, signoff |
+| APB clock | 50 MHz, asynchronous to the core | in the same sign-off timing: pass | flow16 eco3, signoff |
 | Clock uncertainty | setup 220 ps, hold 50 ps | applied in every timing run | all |
-| Port budgets | symbols 2.9 ns, decoded stream 3.3 ns, APB 10 ns | signoff `sdc`, `constrained` and `clocks`: pass; clk_core port skew 0.188 ns against 0.5 (0.195 ns at worst over all clocks and modes) | flow12 eco3, signoff |
-| Modes | functional, and scan shift at 25 MHz | both timed by signoff from the one SDC; the shipped SDC of each mode gives sign-off's worst setup and hold within 4 ps at both corners in OpenSTA, over 56,471 endpoints in func (`make views`) | flow12 eco3, signoff, `make views` |
-| Scan and clock gating | full scan, clock gating | 8 chains, 12,965 flops (seven clk_core chains of 1,823 or 1,824 and one clk_apb chain of 199), each chain traced and shifted through the final netlist in Verilator and Icarus (`tb/scan/run_scan.sh`); 254 clock gates, at most one between a clock pin and any register (`make clock-gates` in CI) | flow12 eco3, CI |
-| Clock tree | one tree a clock, fanout 8, SRAM clocks balanced against their capture registers | signoff `clocks`: pass, clock slew 69.1 ps at most against 150; clk_core mean latency 2.071 ns at slow in sign-off; `scripts/measure_targets.tcl` with the flow's extraction: clk_core 1.678 to 2.594 ns at slow (mean 2.000), 0.791 to 1.287 ns at fast, over register and SRAM clock pins; the SRAMs from 0.483 ns ahead of to 0.125 ns after their capture registers at slow | flow12 eco3, signoff, `make targets` |
-| Clock aims of the closure issue | insertion at most 2.5 ns at slow over register and SRAM clock pins, register skew at most 0.35 ns | latest pin 2.594 ns, register skew 0.863 ns (registers only, 98% of all pins within 0.38 ns): not met, pending row `clock_tree_aims` | flow12 eco3, `scripts/measure_targets.tcl` |
-| Outline | 1.3:1, 56% starting utilization, fixed at RTL freeze | 2235.84 x 1719.90 um die (3,845,421 um2, goal at most 3,845,422: pass), core 2215.68 x 1697.22 um, 61.19% utilization in the final block | flow12, signoff `goals` |
+| Port budgets | symbols 2.9 ns, decoded stream 3.3 ns, APB 10 ns | signoff `sdc`, `constrained` and `clocks`: pass; port skew at slow 0.231 ns for clk_core against 0.5 and 0.177 ns for clk_apb against 0.6, the worst over all corners and modes | flow16 eco3, signoff |
+| Modes | functional, and scan shift at 25 MHz | both timed by signoff from the one SDC; the shipped SDC of each mode gives sign-off's worst setup and hold within 2 ps at both corners in OpenSTA, over 62,561 endpoints in func and 61,066 in shift (`make views`) | flow16 eco3, signoff, `make views` |
+| Scan and clock gating | full scan, clock gating | 8 chains, 14,537 flops (seven clk_core chains of 2,048 or 2,049 and one clk_apb chain of 199), each chain traced and shifted through the final netlist in Verilator and Icarus (`tb/scan/run_scan.sh`); 266 clock gates, at most one between a clock pin and any register (`make clock-gates` in CI) | flow16 eco3, CI |
+| Clock tree | one tree a clock, fanout 8, SRAM clocks balanced against their capture registers | signoff `clocks`: pass, clock slew 69.0 ps at most against 150; clk_core mean latency 2.166 ns at slow in sign-off; `scripts/measure_targets.tcl` with the flow's extraction: clk_core 1.773 to 2.853 ns at slow (mean 2.087), 0.820 to 1.460 ns at fast, over register and SRAM clock pins; the SRAMs from 0.579 ns ahead of to 0.177 ns after their capture registers at slow | flow16 eco3, signoff, `make targets` |
+| Clock aims of the closure issue | insertion at most 2.5 ns at slow over register and SRAM clock pins, register skew at most 0.35 ns | latest pin 2.853 ns, register skew 1.062 ns (99% of the pins by 2.374 ns): not met, pending row `clock_tree_aims` | flow16 eco3, `scripts/measure_targets.tcl` |
+| Outline | 1.3:1, 56% starting utilization, fixed at RTL freeze | 2235.84 x 1719.90 um die (3,845,421 um2, goal at most 3,845,422: pass), core 2215.68 x 1697.22 um, 66.97% utilization in the final block | flow16, signoff `goals` |
 | Starting utilization of main's RTL | 56% in the outline fixed at RTL freeze | 61.0% after scan replacement (1,730,290 um2 of cells): missed, pending rows `floorplan/outline/starting_utilization`, `floorplan/utilization/logic` and `targets/utilization/start` | flow14 floorplan, CI placement |
-| Pin edges | symbols west, decoded data east, APB and scan north | `scripts/measure_targets.tcl` on the final block: pass, north pins on Metal4 | flow12 eco3 |
-| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5 (6,471,464 um of wire, 783,928 vias), DRC and LVS clean | flow12 eco3, signoff |
-| Static IR drop | 3% per rail | signoff `ir`: 0.085% (1.02 mV), pass | flow12 eco3, signoff |
-| Power | no limit; reported at the sustained workload's activity | 103.2 mW at the typical corner (signoff's figure) | flow12 eco3, signoff |
-| Cells | first estimate about 32,000 placed cells; corrected plan 95,000 synthesized logic cells, ceiling 190,000 (the first estimate was low by a factor of three: the turbo decoder alone is two thirds of the logic, and the lane count, kept at eight, moves a tenth of it) | 189,369 synthesized cells, 111,822 placed cells in the final block, 91,763 logic cells by sign-off's count, 1,737,065 um2 of cells; main's RTL: 216,774 synthesized cells, 14,732 flip-flops, 266 clock gates | flow12 eco3, signoff `size`; flow14 synthesis |
-| LDPC rate 1/2, 10 iterations | 11,500 cycles a codeword | 10,433, and 10,433 for codewords that never converge with early stopping on and off (10,429 in flow12) | main, signoff `bench` in CI |
-| Turbo, 8 iterations | 18,000 cycles a codeword | 17,877 (source at 20 cycles a beat; 17,969 paced) | main, signoff `bench` in CI |
-| Recursion loops | positive slack at both corners | all positive at both corners on the final block with sign-off's extraction; worst turbo_backward +0.221 ns at slow | flow12 eco3 loop report |
-| Bit-exact against the model | every code and rate | main: signoff `bench` pass, coverage 99.51% of lines and 99.32% of branches, mutants 27 of 30 (control logic 15 of 20) with eight survivors, none proved equivalent in this draw (`runs/mutants.rst`); `rtl` and `gatesim` pass on flow12's block only | main, signoff in CI; flow12 |
+| Pin edges | symbols west, decoded data east, APB and scan north | `scripts/measure_targets.tcl` on the final block: pass, north pins on Metal4 | flow16 eco3 |
+| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5 (7,142,635 um of wire, 898,480 vias), DRC and LVS clean | flow16 eco3, signoff |
+| Static IR drop | 3% per rail | signoff `ir`: 0.151% on VDD (1.81 mV), pass | flow16 eco3, signoff |
+| Power | no limit; reported at the sustained workload's activity | 108.5 mW at the typical corner (signoff's figure) | flow16 eco3, signoff |
+| Cells | first estimate about 32,000 placed cells; corrected plan 95,000 synthesized logic cells, ceiling 190,000 (the first estimate was low by a factor of three: the turbo decoder alone is two thirds of the logic, and the lane count, kept at eight, moves a tenth of it) | 216,767 synthesized cells, 126,508 placed cells in the final block, 104,571 logic cells and 14,732 registers by sign-off's count, 1,954,582 um2 of cells, 266 clock gates | flow16 eco3, signoff `size` |
+| LDPC rate 1/2, 10 iterations | 11,500 cycles a codeword | 10,433, and 10,433 for codewords that never converge with early stopping on and off | flow16 and CI, signoff `bench` |
+| Turbo, 8 iterations | 18,000 cycles a codeword | 17,877 (source at 20 cycles a beat; 17,969 paced) | flow16 and CI, signoff `bench` |
+| Recursion loops | positive slack at both corners | all positive at both corners on the final block with sign-off's extraction; worst turbo_recompute +0.217 ns at slow | flow16 eco3 loop report |
+| Bit-exact against the model | every code and rate | signoff `bench` pass, coverage 99.51% of lines and 99.32% of branches, mutants 27 of 30 (control logic 15 of 20, and 3 more that sign-off proved equivalent) with eight survivors (`runs/mutants.rst`); `rtl` and `gatesim` pass on the final block | flow16 eco3, signoff; CI |
 
 ## Open items and weaknesses
 
-- The clock aims of the closure issue (pending row `clock_tree_aims`): the input channel's tap is late on routed wires on every trunk tried, and the trunk from the clk_core pin to the centre is long.
+- The clock aims of the closure issue (pending row `clock_tree_aims`): flow16's block misses them by more than flow12's (2.853 ns and 1.062 ns against 2.594 ns and 0.863 ns), with its latest pins on gated leaf nets round the channel between the input banks, and the trunk from the clk_core pin to the centre is long. No tree change has been tried on main's RTL.
 - The tree script and the ECO rounds time the nets that they change on Steiner estimates, which read optimistic on nets that detour round an SRAM. Flow10's second round missed hold by 0.030 ns at `u_input1` that way, which the third round mended (`runs/flow10.rst`).
-- Main's RTL has no passing sign-off: flow15's final block fails `electrical` on one SRAM output pin 0.49 fF over its capacitance limit, which the ECO script did not see (`runs/flow15.rst`). The corrected script has been tried on flow15's `eco2` only, not through a round and sign-off.
 - The flow's estimate at global route read flow14's `u_ldpc.g_lane[2].u_lane.updated[0]` at -0.274 ns, where sign-off's extraction read -0.017 ns: that lane straddles the input banks, and its nets detour round them where the estimate sees none.
 - The starting utilization of main's RTL in the frozen outline is 61.0% against 56% (pending rows): an exact syndrome stop needs a state bit per check, more area than the outline's tolerance.
-- Eight mutants that the bench leaves alive stand as argued (`runs/mutants.rst`): survivor 15 (`clear_acknowledge` never reset) is argued equivalent across two clocks, which the one-clock sby harnesses cannot express, and the proof of survivor 103 (`lane_enable[5]` stuck at 1 for `q1`) is undecided after 1,802 s. Sign-off's `rtl` check on flow12's block rested 18 of 41,123 compare points on 20,000 random cycles, as its note says.
+- Eight mutants that the bench leaves alive stand as argued (`runs/mutants.rst`): survivor 15 (`clear_acknowledge` never reset) is argued equivalent across two clocks, which the one-clock sby harnesses cannot express, and the proof of survivor 103 (`lane_enable[5]` stuck at 1 for `q1`) is undecided after 1,802 s. Sign-off's `rtl` check on flow16's block rests 18 of 45,839 compare points on 20,000 random cycles, as its note says.
 - The unit bench of the handshake units (`make reset-skew`) delays one domain's reset on the synchronizer side only, and the bounds of the interface's handshake table rest on their derivation from the RTL and a zero-delay simulation; metastability is not simulated.
-- `doc/integration.rst` describes release 1.0's views. Main's views are made by `make views` and were checked in flow12, but no release has been cut from main.
+- `doc/integration.rst` describes release 1.0's views. Main's views are made by `make views` and were checked in flow16, but no release has been cut from main.
 - Trunks h6, h7 and h7b were not taken through `make signoff`, and their scripts are not in this checkout (`runs/cts_trunk.rst` records them).
 
 ## Layout of the repository
@@ -85,4 +84,4 @@ bash .ci/run
 
 It runs `signoff run signoff/fec_decoder.toml --only lock,design,bench,coverage,mutants`, the unit bench of the two handshake units with one domain's reset reaching a synchronizer late (`make reset-skew`), the flow through legal placement with its checks (`make ci-flow`), the check that no register sits behind two clock gates on the synthesized netlist (`make clock-gates`), `signoff run --early` on that placement (`make early`) and the floorplan and scan check with the frozen outline (`make check-floorplan`), which reports a miss that stands in `signoff/pending` as open. A clean clone of commit bdc7e15 with an empty HOME passed it in 2,238 s beside a flow run (1,304 s on an idle machine at commit 78abb8f).
 
-`make signoff` builds the block from synthesis to GDS, runs the ECO stage (`make eco`), and then runs `signoff` and the project's own checks on the final block: the hand-off views (`make views`: GDS, LEF, Liberty and SPEF by corner, netlist, one SDC a mode with literal figures, and the loop report, all from sign-off's extraction, with a check of the layout views and of each SDC against sign-off's slacks), the scan shift check, the four-state reset check and the target measurement. `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`. The ECO stage is three rounds on the routed database (`flow/eco.tcl` with `eco_ties.tcl`, `eco_limits.tcl` and `eco_clock_slew.tcl`); each starts from `signoff`'s own extraction of the block before it (`signoff run --only parasitics,slack,electrical,clocks`) and writes a flow variant, `eco`, `eco2` and then `eco3`, the final block. A round whose reading of the block before it passes those four checks has nothing to repair, and its variant is a copy of that block (`scripts/eco_reading_clean.sh`; any other reading, or one that the script can't read, runs the round). Flow12 took 7 h from a clean clone to the end of sign-off and 7 h 22 min to the end of its own checks, at 8 threads while other runs shared the machine (about 5 h 15 min for flow10 and flow10b, `runs/flow10.rst`); `signoff` with DRC needs about 20 GB. `make bad-inputs` runs each of the project's own checks on a planted fault, which it must fail. `make proofs` runs sby on the mutants that the bench leaves alive (`runs/mutants.rst`). `make rc-calibration` fits the flow's wire RC (`flow/parasitics.tcl`) to sign-off's extraction of the routed block and sets the flow's timing at global route beside sign-off's (`runs/rc_calibration.rst`).
+`make signoff` builds the block from synthesis to GDS, runs the ECO stage (`make eco`), and then runs `signoff` and the project's own checks on the final block: the hand-off views (`make views`: GDS, LEF, Liberty and SPEF by corner, netlist, one SDC a mode with literal figures, and the loop report, all from sign-off's extraction, with a check of the layout views and of each SDC against sign-off's slacks), the scan shift check, the four-state reset check and the target measurement. `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`. The ECO stage is three rounds on the routed database (`flow/eco.tcl` with `eco_ties.tcl`, `eco_limits.tcl` and `eco_clock_slew.tcl`); each starts from `signoff`'s own extraction of the block before it (`signoff run --only parasitics,slack,electrical,clocks`) and writes a flow variant, `eco`, `eco2` and then `eco3`, the final block. A round whose reading of the block before it passes those four checks has nothing to repair, and its variant is a copy of that block (`scripts/eco_reading_clean.sh`; any other reading, or one that the script can't read, runs the round). Flow16 took 2 h 51 min from a clean clone to the end of sign-off and 3 h 12 min to the end of its own checks, at 12 threads with one ECO round run and two copied, `drc` taking 57 min of it; flow12 took 7 h 22 min at 8 threads with three rounds while other runs shared the machine (`runs/flow12.rst`). `signoff` with DRC needs about 20 GB. `make bad-inputs` runs each of the project's own checks on a planted fault, which it must fail. `make proofs` runs sby on the mutants that the bench leaves alive (`runs/mutants.rst`). `make rc-calibration` fits the flow's wire RC (`flow/parasitics.tcl`) to sign-off's extraction of the routed block and sets the flow's timing at global route beside sign-off's (`runs/rc_calibration.rst`).
