@@ -15,7 +15,7 @@ Release 1.0 (tag `v1.0`, flow7, `runs/flow7.rst`, `doc/release.rst`) is the froz
 
 The closure issue aims at a clk_core insertion of at most 2.5 ns at slow over every register and SRAM clock pin and a register skew of at most 0.35 ns, with the SRAMs at a stated offset ahead. On flow16's final block, `scripts/measure_targets.tcl` with the flow's extraction reads a latest pin of 2.853 ns and a register skew of 1.062 ns at slow. 99% of the pins arrive by 2.374 ns, and the latest are in the west, around the channel between the input banks (x 279 to 373 um): two of the input banks' read registers, and LDPC registers on gated leaf nets, eleven of them lane 1's `updated` and `updated_late` (a scratch OpenSTA session on the same database and extraction, `runs/flow16.rst`). Flow12's block, of the earlier RTL, read 2.594 ns and 0.863 ns, with its latest 25 pins on the input registers in that channel, whose tap's nets detour round the banks (`runs/flow12.rst`). Three trunk designs have missed the insertion aim at the tree stage, each with the cause that the next one addressed (`runs/cts_trunk.rst`): main's trunk (flow12, 2.623 ns and 0.504 ns), the trunk with each larger gate on its own copy of the H-tree (h6 on flow12's placement, 2.578 ns and 0.416 ns), and that trunk with split runs for the gates at the centre and buf_1 in the sizing pass (h7b, 2.536 ns and 0.348 ns, and 2.927 ns and 1.021 ns once routed, with 98% of its pins within 0.22 ns). The h6 and h7 scripts were kept on branches outside main, which this checkout does not hold. On routed wires every one of them is late at one tap, the one that clocks the input registers in the channel between the input banks, whose nets detour round the banks where the tree script's Steiner estimate sees none. The insertion also carries 1,657 um of trunk from the pin at x 1,932 um to the centre (about 0.94 ns), which a pin nearer the north edge's west end would shorten by about 0.3 ns (an estimate, not built).
 
-CI passed at the landing of commit 7688535 in 1,426 s; the commits after it change documents and records only.
+CI (`.ci/run`) passed on a clean clone of commit b185102 with an empty HOME in 893 s at low priority on an otherwise idle machine, and at the landing of commit 7688535 in 1,426 s.
 
 ## Targets
 
