@@ -49,6 +49,7 @@ CI (`.ci/run`) passed on a clean clone of commit b185102 with an empty HOME in 8
 - The starting utilization of main's RTL in the frozen outline is 61.0% against 56% (pending rows): an exact syndrome stop needs a state bit per check, more area than the outline's tolerance.
 - Eight mutants that the bench leaves alive stand as argued (`runs/mutants.rst`): survivor 15 (`clear_acknowledge` never reset) is argued equivalent across two clocks, which the one-clock sby harnesses cannot express, and the proof of survivor 103 (`lane_enable[5]` stuck at 1 for `q1`) is undecided after 1,802 s. Sign-off's `rtl` check on flow16's block rests 18 of 45,839 compare points on 20,000 random cycles, as its note says.
 - The unit bench of the handshake units (`make reset-skew`) delays one domain's reset on the synchronizer side only, and the bounds of the interface's handshake table rest on their derivation from the RTL and a zero-delay simulation; metastability is not simulated.
+- The interface's turbo latency bound with a codeword behind it (18,176 cycles) rests on the schedule model and on scratch simulations of the RTL that are not committed. The project's bench does not measure it, and back-pressure on `dec_ready`, other clock ratios and gate level were not simulated for it.
 - `doc/integration.rst` describes release 1.0's views. Main's views are made by `make views` and were checked in flow16, but no release has been cut from main.
 - Trunks h6, h7 and h7b were not taken through `make signoff`, and their scripts are not in this checkout (`runs/cts_trunk.rst` records them).
 
