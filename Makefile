@@ -41,7 +41,7 @@ OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan global-place place cts route gds eco ci-flow loop-report check-floorplan early \
   clock-gates picture bench cases clean signoff eco scan-shift reset-x proofs targets views check-views bad-inputs bad-views \
-  picture-routed rc-calibration reset-skew FORCE
+  picture-routed rc-calibration reset-skew antenna-strict bad-antenna FORCE
 all: place
 
 # content stamps
@@ -61,14 +61,14 @@ FLOORPLAN_INPUTS = constraints/fec_decoder.sdc flow/floorplan.tcl flow/macros.tc
   flow/tracks.tcl flow/setup.tcl
 PLACE_INPUTS = flow/input_channel.tcl flow/global_place.tcl flow/scan_chains.tcl flow/ties.tcl
 REPAIR_INPUTS = flow/placement.tcl
-CTS_INPUTS = flow/clock_trunk.tcl flow/clock_tree.tcl
+CTS_INPUTS = flow/clock_trunk.tcl flow/clock_tree.tcl flow/macro_diodes.tcl
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(VERILOG_FILES),design memories corners synthesis))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(DIE_AREA) $(CORE_AREA),floorplan))
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(GPL_TIMING_DRIVEN),placement))
 $(eval $(call stamp,repair,$(REPAIR_INPUTS),,placement))
 $(eval $(call stamp,cts,$(CTS_INPUTS),,clock.tree))
-$(eval $(call stamp,route,,,routing))
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_ties.tcl flow/eco_clock_slew.tcl flow/eco_limits.tcl,$(ECO_CLOCK_SLEW_MARGIN) $(ECO_SETUP_MARGIN),))
+$(eval $(call stamp,route,flow/route_diodes.tcl flow/macro_diodes.tcl,,routing))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_ties.tcl flow/eco_clock_slew.tcl flow/eco_limits.tcl flow/macro_diodes.tcl,$(ECO_CLOCK_SLEW_MARGIN) $(ECO_SETUP_MARGIN),))
 
 # synthesis
 synth: $(STAMPS)/synth.done
@@ -150,7 +150,7 @@ $(STAMPS)/$(1).done: $(STAMPS)/$(1)_signoff.done $(STAMPS)/eco.sha
 	  done; \
 	else \
 	  mkdir -p $(WORK)/results/ihp-sg13g2/fec_decoder/$(1) $(WORK)/eco_scripts_$(1) && \
-	  cp flow/eco.tcl flow/eco_ties.tcl flow/eco_clock_slew.tcl flow/eco_limits.tcl $(WORK)/eco_scripts_$(1)/ && \
+	  cp flow/eco.tcl flow/eco_ties.tcl flow/eco_clock_slew.tcl flow/eco_limits.tcl flow/macro_diodes.tcl $(WORK)/eco_scripts_$(1)/ && \
 	  cp $(WORK)/results/ihp-sg13g2/fec_decoder/$(2)/6_final.odb $(WORK)/results/ihp-sg13g2/fec_decoder/$(1)/6_0_route.odb && \
 	  cp $(WORK)/results/ihp-sg13g2/fec_decoder/$(2)/6_final.sdc $(WORK)/results/ihp-sg13g2/fec_decoder/$(1)/6_0_route.sdc && \
 	  ECO_SPEF_DIR=$(WORK)/signoff_$(2)/parasitics ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) \
@@ -192,7 +192,7 @@ loop-report: $(STAMPS)/place.done
 signoff: $(STAMPS)/eco3.done
 	@status=0; \
 	signoff run signoff/fec_decoder.toml -D build=$(BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(WORK)/signoff || status=1; \
-	for check in views scan-shift reset-x targets; do \
+	for check in views scan-shift reset-x targets antenna-strict; do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
@@ -212,6 +212,23 @@ reset-skew:
 proofs:
 	PROOF_DIR=$(WORK)/proofs sh tb/formal/run_proofs.sh
 
+# The kit's antenna rules on the final GDS, with a diode or driver counted only from the metal
+# that joins it. Sign-off's antenna check (check_antennas) sees an SRAM only through its LEF,
+# and the kit's own deck counts a diode that only a higher metal joins ('signoff help closing',
+# ihp-sg13g2); scripts/antenna_strict.py writes the stricter copy of the deck at run time.
+ANTENNA_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x*_c2_bm_bist.lef)
+antenna-strict: $(STAMPS)/eco3.done
+	$(PYTHON_EXE) scripts/antenna_strict.py --gds $(FINAL)/6_final.gds --top fec_decoder \
+	  --out $(WORK)/antenna_strict --def $(FINAL)/6_final.def $(foreach lef,$(ANTENNA_LEFS),--lef $(lef)) \
+	  --threads $(NUM_CORES) | tee $(FINAL_REPORTS)/antenna_strict.txt
+
+# the same check on a small layout with planted faults (scripts/antenna_bad_gds.py)
+bad-antenna:
+	mkdir -p $(WORK)/antenna_bad
+	$(PYTHON_EXE) scripts/antenna_bad_gds.py $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(WORK)/antenna_bad/bad.gds
+	$(PYTHON_EXE) scripts/antenna_strict.py --gds $(WORK)/antenna_bad/bad.gds --top antenna_test \
+	  --out $(WORK)/antenna_bad --threads $(NUM_CORES) --expect-bad
+
 targets: $(STAMPS)/eco3.done
 	ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef START_ODB=$(RESULTS)/3_1_place_gp_skip_io.odb \
 	  $(OPENROAD) scripts/measure_targets.tcl \
@@ -225,6 +242,7 @@ bad-inputs: $(STAMPS)/eco3.done
 	PROOF_DIR=$(WORK)/proofs sh tb/formal/run_proofs.sh --bad
 	ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/measure_targets_bad.tcl -log $(FINAL_LOGS)/measure_targets_bad.log < /dev/null
 	$(PYTHON_EXE) scripts/check_clock_gates.py --bad $(RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory bad-antenna
 	$(MAKE) --no-print-directory bad-views
 
 # the view checks on planted faults: an emptied SRAM, an abstract without VDD, and in a

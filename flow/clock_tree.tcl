@@ -9,6 +9,9 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 repair_timing_helper
+# antenna diodes at the SRAMs' pins, before the legalizer (flow/macro_diodes.tcl)
+source [file join [file dirname [info script]] macro_diodes.tcl]
+fec_macro_diodes macro_diode
 detailed_placement
 check_placement -verbose
 global_connect

@@ -84,5 +84,7 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.1
 
 # routing
+# diodes for SRAM pins that the repairs at global route moved to new nets
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_diodes.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS ?= 1

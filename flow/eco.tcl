@@ -12,7 +12,8 @@
 # repairs slew and capacitance (repair_design, then flow/eco_limits.tcl for what the
 # extraction still finds over a limit), the clock slew at the register pins (sign-off's
 # limit of 150 ps at the typical corner), then setup and hold against the flow's
-# constraints, which leave scan free so that shift paths get hold repair too. Cells that
+# constraints, which leave scan free so that shift paths get hold repair too, and gives
+# SRAM pins on new nets their antenna diodes (flow/macro_diodes.tcl). Cells that
 # the round does not touch stay where they are; every net of a new, moved, resized or
 # removed cell loses its wires and is routed again. The result is 6_1_fill.odb of the eco
 # variant, from which the flow's final report and GDS steps make the final block.
@@ -122,6 +123,10 @@ puts "eco: port buffers added: $port_fixes"
 # can find no segment at a pin (flow6's third round stopped on GRT-0703).
 repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# antenna diodes for SRAM pins that the round moved to new nets, a regrouped tie or a buffer
+# at an SRAM output (flow/macro_diodes.tcl); the legalizer below places them
+source [file join [file dirname [info script]] macro_diodes.tcl]
+fec_macro_diodes $::env(FLOW_VARIANT)_diode
 rename design_is_routed ""
 rename eco_design_is_routed design_is_routed
 
