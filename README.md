@@ -17,6 +17,10 @@ The closure issue aims at a clk_core insertion of at most 2.5 ns at slow over ev
 
 CI (`.ci/run`) passed on a clean clone of commit b185102 with an empty HOME in 893 s at low priority on an otherwise idle machine, and at the landing of commit 7688535 in 1,426 s.
 
+Flow17 (`runs/flow17.rst`) is the same RTL with an antenna diode beside every SRAM input and every gate that an SRAM output drives (`flow/macro_diodes.tcl`, issue 26). The session ended during its sign-off's `drc`, so it has no verdict; every check that had ended passed. The stricter antenna check (`make antenna-strict`) read 0 items on its routed block and on its second ECO round's block, run by hand; it has not run on a final block. The figures below stay flow16's, whose GDS broke the antenna rule at `u_post0.u_macro/A_ADDR[6]` (232 on Metal4 against 200), so flow16's block is not fit for hand-off.
+
+- Open from flow17: the diodes added slew and hold misses at SRAM data inputs, which its ECO rounds repaired; `u_input1.u_macro/A_DIN[16]` needed all three rounds. Each round re-adds three diodes (not traced).
+
 ## Targets
 
 | Target | Specification | Measured | Run |
@@ -63,7 +67,7 @@ CI (`.ci/run`) passed on a clean clone of commit b185102 with an empty HOME in 8
 | `tests/cases/` | generated test cases (by `model/gen_ldpc_cases.py` and `model/gen_turbo_cases.py`) |
 | `constraints/` | the SDC of both modes |
 | `flow/` | flow scripts over OpenROAD-flow-scripts, driven by the `Makefile` |
-| `scripts/` | loop report, placed timing, floorplan check, target measurement, hand-off view checks, layout picture |
+| `scripts/` | loop report, placed timing, floorplan check, target measurement, hand-off view checks, stricter antenna check, layout picture |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, arithmetic, units, integration notes, design review |
 | `runs/` | run table and run records |
@@ -83,6 +87,6 @@ CI (`.ci/run`) passed on a clean clone of commit b185102 with an empty HOME in 8
 bash .ci/run
 ```
 
-It runs `signoff run signoff/fec_decoder.toml --only lock,design,bench,coverage,mutants`, the unit bench of the two handshake units with one domain's reset reaching a synchronizer late (`make reset-skew`), the flow through legal placement with its checks (`make ci-flow`), the check that no register sits behind two clock gates on the synthesized netlist (`make clock-gates`), `signoff run --early` on that placement (`make early`) and the floorplan and scan check with the frozen outline (`make check-floorplan`), which reports a miss that stands in `signoff/pending` as open. A clean clone of commit bdc7e15 with an empty HOME passed it in 2,238 s beside a flow run (1,304 s on an idle machine at commit 78abb8f).
+It runs `signoff run signoff/fec_decoder.toml --only lock,design,bench,coverage,mutants`, the unit bench of the two handshake units with one domain's reset reaching a synchronizer late (`make reset-skew`), the flow through legal placement with its checks (`make ci-flow`), the check that no register sits behind two clock gates on the synthesized netlist (`make clock-gates`), `signoff run --early` on that placement (`make early`), the floorplan and scan check with the frozen outline (`make check-floorplan`), which reports a miss that stands in `signoff/pending` as open, and the stricter antenna check on a small layout with planted faults (`make bad-antenna`), which must report them. A clean clone of commit d60cda3 with an empty HOME passed it in 2,045 s at low priority beside flow17's run (1,304 s on an idle machine at commit 78abb8f).
 
-`make signoff` builds the block from synthesis to GDS, runs the ECO stage (`make eco`), and then runs `signoff` and the project's own checks on the final block: the hand-off views (`make views`: GDS, LEF, Liberty and SPEF by corner, netlist, one SDC a mode with literal figures, and the loop report, all from sign-off's extraction, with a check of the layout views and of each SDC against sign-off's slacks), the scan shift check, the four-state reset check and the target measurement. `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`. The ECO stage is three rounds on the routed database (`flow/eco.tcl` with `eco_ties.tcl`, `eco_limits.tcl` and `eco_clock_slew.tcl`); each starts from `signoff`'s own extraction of the block before it (`signoff run --only parasitics,slack,electrical,clocks`) and writes a flow variant, `eco`, `eco2` and then `eco3`, the final block. A round whose reading of the block before it passes those four checks has nothing to repair, and its variant is a copy of that block (`scripts/eco_reading_clean.sh`; any other reading, or one that the script can't read, runs the round). Flow16 took 2 h 51 min from a clean clone to the end of sign-off and 3 h 12 min to the end of its own checks, at 12 threads with one ECO round run and two copied, `drc` taking 57 min of it; flow12 took 7 h 22 min at 8 threads with three rounds while other runs shared the machine (`runs/flow12.rst`). `signoff` with DRC needs about 20 GB. `make bad-inputs` runs each of the project's own checks on a planted fault, which it must fail. `make proofs` runs sby on the mutants that the bench leaves alive (`runs/mutants.rst`). `make rc-calibration` fits the flow's wire RC (`flow/parasitics.tcl`) to sign-off's extraction of the routed block and sets the flow's timing at global route beside sign-off's (`runs/rc_calibration.rst`).
+`make signoff` builds the block from synthesis to GDS, runs the ECO stage (`make eco`), and then runs `signoff` and the project's own checks on the final block: the hand-off views (`make views`: GDS, LEF, Liberty and SPEF by corner, netlist, one SDC a mode with literal figures, and the loop report, all from sign-off's extraction, with a check of the layout views and of each SDC against sign-off's slacks), the scan shift check, the four-state reset check, the target measurement and the kit's antenna rules on the final GDS with a diode or driver counted only from the metal that joins it (`make antenna-strict`, `scripts/antenna_strict.py`, which stands in for sign-off's antenna check at the SRAMs' pins: see the pending row `sram_pin_antennas`). `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`. The ECO stage is three rounds on the routed database (`flow/eco.tcl` with `eco_ties.tcl`, `eco_limits.tcl`, `eco_clock_slew.tcl` and `macro_diodes.tcl`); each starts from `signoff`'s own extraction of the block before it (`signoff run --only parasitics,slack,electrical,clocks`) and writes a flow variant, `eco`, `eco2` and then `eco3`, the final block. A round whose reading of the block before it passes those four checks has nothing to repair, and its variant is a copy of that block (`scripts/eco_reading_clean.sh`; any other reading, or one that the script can't read, runs the round). Flow16 took 2 h 51 min from a clean clone to the end of sign-off and 3 h 12 min to the end of its own checks, at 12 threads with one ECO round run and two copied, `drc` taking 57 min of it; flow12 took 7 h 22 min at 8 threads with three rounds while other runs shared the machine (`runs/flow12.rst`). `signoff` with DRC needs about 20 GB. `make bad-inputs` runs each of the project's own checks on a planted fault, which it must fail. `make proofs` runs sby on the mutants that the bench leaves alive (`runs/mutants.rst`). `make rc-calibration` fits the flow's wire RC (`flow/parasitics.tcl`) to sign-off's extraction of the routed block and sets the flow's timing at global route beside sign-off's (`runs/rc_calibration.rst`).
