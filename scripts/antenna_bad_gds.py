@@ -2,14 +2,19 @@
 
 Usage: antenna_bad_gds.py STDCELL_GDS OUT_GDS
 
-Writes the top cell antenna_test: three sg13g2_inv_1 cells, each with 72 um2 of Metal2 on its
-input A (a ratio of about 300 on Metal2 over the pin's 0.2418 um2 of gate, against the kit's
-limit of 200):
+Writes the top cell antenna_test: four sg13g2_inv_1 cells. The first three have 72 um2 of
+Metal2 on their input A (a cumulative metal ratio of about 300 over the pin's 0.2418 um2 of
+gate, against the kit's limit of 200):
   bare    no diode: a fault for the kit's deck and for the stricter copy
   low     a sg13g2_antennanp joined to the pin by Metal1: no fault for either deck
   high    a sg13g2_antennanp joined only through Metal3: a fault for the stricter copy, which
           counts a diode only from the metal that joins it, and none for the kit's deck
-The check must report bare and high, at the cells' places, and must not report low. The
+The fourth has no diode; its input's Metal2 carries a row of 140 Via2 cuts, which with the
+pin's Via1 cut make 5.09 um2 of via (the deck counts a via layer's cuts over the metals below
+it, so a Via1 row would have to sit on Metal1 joined to the pin):
+  via     a cumulative via ratio of about 21 against the kit's limit of 20, with a cumulative
+          metal ratio of about 150, under its limit: a fault of the via rule alone
+The check must report bare, high and via, at the cells' places, and must not report low. The
 cells' layouts come from the kit's GDS at run time; nothing of them is written here.
 """
 import sys
@@ -52,11 +57,22 @@ def via2(x, y):
 
 # the inverter's pin A spans x 0.31 to 0.625 and y 1.52 to 1.85 (its LEF)
 pin_x, pin_y = 0.47, 1.685
-for row, case in enumerate(("bare", "low", "high")):
+for row, case in enumerate(("bare", "low", "high", "via")):
     x0, y0 = 0.0, row * 30.0
     place("sg13g2_inv_1", x0, y0)
-    # 240 um of Metal2 0.3 um wide, away from the cell to the east
     via1(x0 + pin_x, y0 + pin_y)
+    if case == "via":
+        # Metal2 from the pin to 5 um east of the cell's origin and on, with 140 Via2 cuts at
+        # a 0.41 um pitch (0.19 um cut, 0.22 um space) under a Metal3 strip 0.3 um wide
+        first, cuts, pitch = x0 + 5.0, 140, 0.41
+        last = first + (cuts - 1) * pitch
+        box("Metal2", x0 + pin_x - 0.15, y0 + pin_y - 0.15, last + 0.15, y0 + pin_y + 0.15)
+        box("Metal3", first - 0.15, y0 + pin_y - 0.15, last + 0.15, y0 + pin_y + 0.15)
+        for cut in range(cuts):
+            x = first + cut * pitch
+            box("Via2", x - 0.095, y0 + pin_y - 0.095, x + 0.095, y0 + pin_y + 0.095)
+        continue
+    # 240 um of Metal2 0.3 um wide, away from the cell to the east
     box("Metal2", x0 + pin_x - 0.15, y0 + pin_y - 0.15, x0 + pin_x + 240.0, y0 + pin_y + 0.15)
     diode_x = x0 + 10.0
     if case == "low":
@@ -74,4 +90,4 @@ for row, case in enumerate(("bare", "low", "high")):
         via2(x0 + 200.0, y0 + pin_y)
 
 layout.write(OUT_GDS)
-print(f"antenna_bad_gds: wrote {OUT_GDS} (cells bare, low, high at y 0, 30 and 60 um)")
+print(f"antenna_bad_gds: wrote {OUT_GDS} (cells bare, low, high and via at y 0, 30, 60 and 90 um)")

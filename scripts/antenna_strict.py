@@ -12,15 +12,16 @@ kit's deck into DIR at run time with three changes, the ones that help gives: a 
 counts for nothing once a diffusion of over 0.16 um2 (a diode or a driver) is joined at that
 layer, and no net counts as protected by a diode that it joins later. It runs the copy in
 KLayout on the GDS and reads every item of its report:
-  - Ant.b (cumulative metal, limit 200) and Ant.d (cumulative via, limit 20): a ratio up to 10%
-    over its limit stands and is listed (the help: "an antenna ratio up to 220, against the
-    limit of 200, may stand"); one further over fails.
-  - any other rule's item fails.
+  - Ant.b (cumulative metal, limit 200): a ratio up to 220 stands and is listed (the help: "an
+    antenna ratio up to 220, against the limit of 200, may stand"); one over 220 fails.
+  - Ant.d (cumulative via, limit 20) and any other rule: every item fails. Nothing allows a
+    via ratio over its limit.
+A gate fails when any of its items fails.
   - an item that can't be read, a deck whose changes no longer apply, a KLayout run that ends
     without its report, or a report without its rules fails.
 With a DEF and its LEFs, each gate is named by the instance whose outline holds it.
 --expect-bad reads the planted faults of scripts/antenna_bad_gds.py: it passes only when the
-cells bare and high are reported and low is not.
+cells bare and high fail on the metal rule, via fails on the via rule, and low is not reported.
 """
 import argparse
 import collections
@@ -40,7 +41,8 @@ CHANGES = [
     (r"(?m)^ *script_dir = .*$", None),
 ]
 LIMITS = {"b": 200.0, "d": 20.0}
-STANDING = 1.10
+# the highest ratio that stands, by rule: the cumulative metal ratio alone has an allowance
+STANDING = {"b": 220.0}
 METAL_SUMS = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3",
               "Metal4": "sum_m1_m4", "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1",
               "TopMetal2": "sum_m1_tm2"}
@@ -187,18 +189,22 @@ def main():
     items = read_items(report)
     outlines = read_outlines(args.def_path, args.lef) if args.def_path else []
 
-    # the worst item of each gate, by its shape's centre
+    # each gate, by its shape's centre: its worst failing item, or else its worst standing one
     gates = collections.OrderedDict()
     for category, kind, layer, ratio, x, y in items:
         key = (round(x, 3), round(y, 3))
+        stands = kind in STANDING and ratio <= STANDING[kind]
         over = ratio / LIMITS[kind] if ratio is not None else float("inf")
-        if key not in gates or over > gates[key][0]:
-            gates[key] = (over, category, ratio)
-    failing = [(key, gate) for key, gate in gates.items() if gate[0] > STANDING]
-    standing = [(key, gate) for key, gate in gates.items() if gate[0] <= STANDING]
+        rank = (not stands, over)
+        if key not in gates or rank > gates[key][0]:
+            gates[key] = (rank, category, ratio)
+    failing = [(key, (rank[1], category, ratio)) for key, (rank, category, ratio) in gates.items()
+               if rank[0]]
+    standing = [(key, (rank[1], category, ratio)) for key, (rank, category, ratio) in gates.items()
+                if not rank[0]]
     print(f"antenna_strict: {len(items)} items on {len(gates)} gates in {report}")
-    for label, group in (("over the limit by more than 10%", failing),
-                         ("within 10% over the limit (stands)", standing)):
+    for label, group in (("that fail (a metal ratio over 220, or any other item)", failing),
+                         ("with a metal ratio from 200 to 220 (stands)", standing)):
         if group:
             print(f"antenna_strict: {len(group)} gates {label}:")
             for (x, y), (over, category, ratio) in sorted(group, key=lambda g: -g[1][0]):
@@ -207,19 +213,23 @@ def main():
                 print(f"  {category:16s} {figure:>8s}  at ({x:.2f}, {y:.2f}) {where}")
 
     if args.expect_bad:
-        # the cells of scripts/antenna_bad_gds.py: bare at y 0, low at 30, high at 60 um
-        rows = {round(y // 30) for (x, y), gate in failing}
-        expected = {0: "bare", 2: "high"}
-        missed = [name for row, name in expected.items() if row not in rows]
+        # the cells of scripts/antenna_bad_gds.py: bare at y 0, low at 30, high at 60 and
+        # via at 90 um; via must fail on the via rule
+        rows = {}
+        for (x, y), (over, category, ratio) in failing:
+            rows.setdefault(round(y // 30), set()).add(category.split("_")[0])
+        expected = {0: ("bare", "Ant.b"), 2: ("high", "Ant.b"), 3: ("via", "Ant.d")}
+        missed = [name for row, (name, rule) in expected.items() if rule not in rows.get(row, ())]
         if missed or 1 in rows:
             print(f"BAD INPUT MISSED: antenna-strict (missed {missed}, "
                   f"low reported: {1 in rows})")
             sys.exit(1)
-        print("BAD INPUT CAUGHT: antenna-strict (bare and high reported, low not)")
+        print("BAD INPUT CAUGHT: antenna-strict (bare and high reported on the metal rule, "
+              "via on the via rule, low not)")
         return
     if failing:
-        fail(f"{len(failing)} gates over the kit's antenna limits by more than 10%")
-    print(f"antenna_strict: PASS ({len(standing)} gates within 10% over a limit)")
+        fail(f"{len(failing)} gates fail the kit's antenna rules")
+    print(f"antenna_strict: PASS ({len(standing)} gates with a metal ratio from 200 to 220)")
 
 
 if __name__ == "__main__":
