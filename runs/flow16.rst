@@ -118,3 +118,12 @@ and LDPC registers on gated leaf nets, one each of lanes 0 and 2 and eleven of l
 the latest four (2.853 ns) on ``clknet_core_gate_719``. The aims of
 the closure issue stay missed (pending row ``clock_tree_aims``), and no tree change was tried
 on this RTL.
+
+Antennas at the SRAM pins
+-------------------------
+
+Issue 26 read this block's GDS with the kit's antenna rules, a diode or driver counted only
+from the metal that joins it, and found ``u_post0.u_macro/A_ADDR[6]`` (net ``net33577``) at
+232 on Metal4 against 200. Sign-off's antenna check, which sees an SRAM only through its LEF,
+passed it, so this block is not fit for hand-off. :doc:`flow17` is the same RTL with a diode
+at every SRAM pin.

@@ -64,6 +64,7 @@ flow16     7688535 routed      -0.046    -0.163      -0.021      0 (GRT)        
 flow16     7688535 ECO round 1 +0.158    0           +0.044      0 (GRT)        0     1,717,907    2235.84 x 1719.90
 flow17     d60cda3 routed      -0.423    -2.556      -0.075      0 (GRT)        0     1,717,907    2235.84 x 1719.90
 flow17     d60cda3 ECO round 2 +0.151    0           +0.041      0 (GRT)        0     1,717,907    2235.84 x 1719.90
+flow17     13bce61 sign-off    +0.151    0           +0.041      0 (GRT)        0     1,717,907    2235.84 x 1719.90
 ========== ======= =========== ========= =========== =========== ============== ===== ============ ============================
 
 The routed row is signoff's timing with extracted parasitics (slow corner for setup, the
@@ -75,7 +76,7 @@ the overflow column gives global routing's overflow. Flow2 and flow3 carry the f
 td), :doc:`place_run1` (run1, cts1), :doc:`route1`, :doc:`cts_trials` and :doc:`flow3`
 (flow2, flow3), :doc:`flow4` (flow4, flow5), :doc:`flow6`, :doc:`flow7` (release 1.0) and
 :doc:`cts_trunk` (trunk t2, the tree stage on flow7's placement, and flow8 and flow9, the tree
-stage and global route of the one-gate RTL), and :doc:`flow12` (the same flow, repeated in full from a clean clone of main), :doc:`flow14` (the RTL that stops on the zero syndrome, through the routed block and its ECO rounds), :doc:`flow15` (the same RTL through the three ECO rounds and sign-off, which the session's end cut off), :doc:`flow16` (the same RTL with the corrected ECO limit fixes, to SIGNOFF PASS), :doc:`flow17` (the same RTL with antenna diodes at the SRAM pins, cut off during sign-off's drc), :doc:`flow10` (flow10, the one-gate RTL through
+stage and global route of the one-gate RTL), and :doc:`flow12` (the same flow, repeated in full from a clean clone of main), :doc:`flow14` (the RTL that stops on the zero syndrome, through the routed block and its ECO rounds), :doc:`flow15` (the same RTL through the three ECO rounds and sign-off, which the session's end cut off), :doc:`flow16` (the same RTL with the corrected ECO limit fixes, to SIGNOFF PASS), :doc:`flow17` (the same RTL with antenna diodes at the SRAM pins, to SIGNOFF PASS on its third ECO round's block; its sign-off row names the commit that the build folder was brought to before sign-off ran again), :doc:`flow10` (flow10, the one-gate RTL through
 ``make signoff``, flow10b, its third ECO round and sign-off, and flow11, its placement with the input channel at 15%). Tree h6f, the tree
 stage on flow11's placement with each larger gate on its own copy of the H-tree (branch
 ``tree-h6``), is in :doc:`cts_trunk`, as is flow13, trunk h6 on flow12's placement to global route (branch
