@@ -1,4 +1,4 @@
-# The shipped file can't source sign-off's helper, so the project's SDC runs here on the final
+# The shipped file can't source sign-off's sdc.tcl, so the project's SDC runs here on the final
 # block, with both corners loaded so that one reference register serves both.
 set mode $::env(VIEW_MODE)
 set out $::env(VIEWS)/fec_decoder_$mode.sdc
@@ -125,7 +125,7 @@ proc reference_pin {clock} {
   return [list -clock $clock -reference_pin "\x01\[get_pins {[dict get $references $clock]}\]"]
 }
 
-proc helper_source {file} {
+proc signoff_sdc_source {file} {
   if {[file tail $file] ne "sdc.tcl" || ![string match /opt/signoff/* $file]} {
     error "views_sdc: the constraints source $file, which the shipped file can't"
   }
@@ -135,7 +135,7 @@ set replay [interp create]
 $replay alias emit emit
 $replay alias at_mean_arrival reference_pin
 $replay eval {rename source source_file}
-$replay alias source helper_source
+$replay alias source signoff_sdc_source
 $replay eval [list set ::env(SIGNOFF_MODE) $mode]
 $replay eval {
   proc unknown {args} {

@@ -6,7 +6,7 @@ clone of commit 7688535, with an empty build folder, started at 16:22 on a machi
 cores. Its RTL, constraints and flow scripts are those of flow15 (:doc:`flow15`) but for
 ``flow/eco_limits.tcl``, which now takes from the timer's worst 1,000 pins of each check
 every pin whose slack is under 1% of its limit, where flow15's took the timer's violator
-list and missed a pin 0.49 fF over its limit. A helper's scratch simulations (3 threads)
+list and missed a pin 0.49 fF over its limit. Scratch simulations (3 threads)
 shared the machine for the first 15 minutes. Every stage up to the routed block printed
 flow15's figures, and the machine ran each stage in about half of flow15's time.
 
@@ -115,15 +115,15 @@ The 15 latest pins (2.651 to 2.853 ns) lie between x 279 and 373 um, round the c
 between the input banks: two of the input banks' read registers on ``clknet_core_tap12_4``,
 and LDPC registers on gated leaf nets, one each of lanes 0 and 2 and eleven of lane 1
 (``updated`` and ``updated_late``, on ``clknet_core_gate_715`` to ``clknet_core_gate_719``),
-the latest four (2.853 ns) on ``clknet_core_gate_719``. The aims of
-the closure issue stay missed (pending row ``clock_tree_aims``), and no tree change was tried
+the latest four (2.853 ns) on ``clknet_core_gate_719``. The clock-tree
+aims stay missed (pending row ``clock_tree_aims``), and no tree change was tried
 on this RTL.
 
 Antennas at the SRAM pins
 -------------------------
 
-Issue 26 read this block's GDS with the kit's antenna rules, a diode or driver counted only
-from the metal that joins it, and found ``u_post0.u_macro/A_ADDR[6]`` (net ``net33577``) at
+A later reading of this block's GDS with the kit's antenna rules, a diode or driver counted
+only from the metal that joins it, found ``u_post0.u_macro/A_ADDR[6]`` (net ``net33577``) at
 232 on Metal4 against 200. Sign-off's antenna check, which sees an SRAM only through its LEF,
 passed it, so this block is not fit for hand-off. :doc:`flow17` is the same RTL with a diode
 at every SRAM pin.

@@ -4,7 +4,7 @@ Flow17
 Flow17 is ``make signoff BUILD=build/flow NUM_CORES=12 SIGNOFF_FLAGS=--record`` in a clean
 clone of commit 5872811 with an empty build folder, brought to commit d60cda3 before the
 tree stage (synthesis, floorplan and placement inputs unchanged), started at 05:53. It is
-main's RTL with the antenna diodes of issue 26 (``flow/macro_diodes.tcl``). The first
+main's RTL with the SRAM-pin antenna diodes (``flow/macro_diodes.tcl``). The first
 session ended with sign-off's ``drc`` still running. In the next session the clone was
 brought to commit 13bce61, whose changes touch no stage's input (the content stamps of every
 stage held: each recomputed stamp matched the stored one), and ``make signoff`` was started
@@ -109,10 +109,10 @@ metal that joins it), run by hand on flow17's GDS, outside ``make signoff``:
    base (routed block, 3 threads, 55 min):  antenna_strict: 0 items on 0 gates ... PASS
    eco2 (4 threads):                        antenna_strict: 0 items on 0 gates ... PASS
 
-   eco3 (3 threads, 58 min, the check before issue 29's mend):
+   eco3 (3 threads, 58 min, the check before its via-ratio mend):
                                             antenna_strict: 0 items on 0 gates ... PASS
 
-The run on ``eco3`` used the check as it stood before issue 29's mend, which let a via ratio
+The run on ``eco3`` used the check as it stood before its via-ratio mend, which let a via ratio
 up to 22 stand; with no item at all, the verdict is the same under the mended check, which
 ``make signoff`` then ran on the same GDS (above).
 

@@ -81,8 +81,8 @@ cycles (``u_turbo.u_siso.u_llr.into``), the power figure leaves glitches out, an
 router's checker skips some LEF58_ENCLOSURE rules. The six mutant survivors are those of
 flow6 (``runs/mutants.rst``).
 
-Misses of the issue's clock aims
---------------------------------
+Misses of the clock-tree aims
+-----------------------------
 
 The block is signed off with the stock tree of the flow at 41add64: clk_core arrives at
 4.138 ns on average at the slow corner, with a spread of 0.811 ns over its register and SRAM

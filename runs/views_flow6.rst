@@ -25,7 +25,7 @@ unannotated drive nothing (958 ``clkload*`` cells of the clock tree, the 21 unre
 Shipped constraints
 -------------------
 
-The project's SDC sources the sign-off command's helper and places every port delay at the
+The project's SDC sources the sign-off command's ``sdc.tcl`` and places every port delay at the
 register nearest the mean clock arrival, found in the session. ``flow/views_sdc.tcl`` runs it
 on the final block with both corners loaded and writes each mode again with literal figures,
 the reference registers by name and the comments that go with each constraint. With both

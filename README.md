@@ -4,7 +4,7 @@
 
 ![Routed layout of flow17, main's block with antenna diodes at the SRAM pins, to which sign-off gave SIGNOFF PASS](runs/route_flow17.png)
 
-Flow17, `make signoff BUILD=build/flow NUM_CORES=12 SIGNOFF_FLAGS=--record` in a clean clone of commit 5872811, brought to commit d60cda3 before the tree stage and to commit 13bce61 before sign-off, gave SIGNOFF PASS for `fec_decoder` on main's RTL with an antenna diode beside every SRAM input and every gate that an SRAM output drives (29 checks pass, `lock` among them, none open, and `frozen`, `rebuilt`, `levels`, `faults` and `record` do not apply), passed the hand-off views with their checks, the scan shift, the four-state reset check, the target measurement and the stricter antenna check on the final GDS (0 items) in a second session's run of 3 h 25 min, and ended with exit status 0 (`runs/flow17.rst`). The later commits change no input of a stage before sign-off (the content stamps held), only the stricter antenna check's verdict on a via ratio (issue 29) and the records. The session that began it ended during sign-off's `drc`; the next one ran `make signoff` again in the same build folder, which reran sign-off and the project's own checks on the same final block. Flow16's block, of the same RTL without those diodes, broke the antenna rule in its GDS at `u_post0.u_macro/A_ADDR[6]` (232 on Metal4 against 200, read with the stricter check) while sign-off's antenna check passed it, so it is not fit for hand-off (`runs/flow16.rst`). Since flow12, the LDPC decoder stops after the first iteration whose hard decisions have a zero syndrome and reports that syndrome as `syndrome_ok`, the APB counter copies keep their values over an APB reset and their last snapshot during a core reset, and no register loads from the pulse that one domain's reset makes in the other domain's handshake (specification, LDPC mode; interface, Registers). The ECO script takes every pin within 1% of its slew or capacitance limit from the timer's worst pins, because the timer's violator list leaves out a pin less than about 1 fF over its limit, which kept flow15's final block from passing `electrical` (`runs/flow15.rst`). Two misses stand in the pending list. The RTL's parity bits raise the starting utilization in the outline fixed at RTL freeze to 61.0%, against the specification's 56%, and the clock aims of the closure issue are missed (see below and the pending row `clock_tree_aims`), so the block is not signed off by the closure issue's terms. Sign-off's antenna check sees an SRAM only through its LEF, so the stricter check stands in for it at the SRAM pins (pending row `sram_pin_antennas`). Every figure in the table below is flow17's unless its row names another run.
+Flow17, `make signoff BUILD=build/flow NUM_CORES=12 SIGNOFF_FLAGS=--record` in a clean clone of commit 5872811, brought to commit d60cda3 before the tree stage and to commit 13bce61 before sign-off, gave SIGNOFF PASS for `fec_decoder` on main's RTL with an antenna diode beside every SRAM input and every gate that an SRAM output drives (29 checks pass, `lock` among them, none open, and `frozen`, `rebuilt`, `levels`, `faults` and `record` do not apply), passed the hand-off views with their checks, the scan shift, the four-state reset check, the target measurement and the stricter antenna check on the final GDS (0 items) in a second session's run of 3 h 25 min, and ended with exit status 0 (`runs/flow17.rst`). The later commits change no input of a stage before sign-off (the content stamps held), only the stricter antenna check's verdict on a via ratio and the records. The session that began it ended during sign-off's `drc`; the next one ran `make signoff` again in the same build folder, which reran sign-off and the project's own checks on the same final block. Flow16's block, of the same RTL without those diodes, broke the antenna rule in its GDS at `u_post0.u_macro/A_ADDR[6]` (232 on Metal4 against 200, read with the stricter check) while sign-off's antenna check passed it, so it is not fit for hand-off (`runs/flow16.rst`). Since flow12, the LDPC decoder stops after the first iteration whose hard decisions have a zero syndrome and reports that syndrome as `syndrome_ok`, the APB counter copies keep their values over an APB reset and their last snapshot during a core reset, and no register loads from the pulse that one domain's reset makes in the other domain's handshake (specification, LDPC mode; interface, Registers). The ECO script takes every pin within 1% of its slew or capacitance limit from the timer's worst pins, because the timer's violator list leaves out a pin less than about 1 fF over its limit, which kept flow15's final block from passing `electrical` (`runs/flow15.rst`). Two misses stand in the pending list. The RTL's parity bits raise the starting utilization in the outline fixed at RTL freeze to 61.0%, against the specification's 56%, and the clock-tree aims are missed (see below and the pending row `clock_tree_aims`), so the block does not meet those aims. Sign-off's antenna check sees an SRAM only through its LEF, so the stricter check stands in for it at the SRAM pins (pending row `sram_pin_antennas`). Every figure in the table below is flow17's unless its row names another run.
 
 Release 1.0 (tag `v1.0`, flow7, `runs/flow7.rst`, `doc/release.rst`) is the frozen RTL with the stock clock tree, and its hand-off views are the ones described in `doc/integration.rst`. Main's block differs from it by the RTL changes above and by four changes made in flow10 and flow12:
 
@@ -13,7 +13,7 @@ Release 1.0 (tag `v1.0`, flow7, `runs/flow7.rst`, `doc/release.rst`) is the froz
 - Per-layer wire resistance and capacitance fitted to sign-off's extraction (`runs/rc_calibration.rst`), with 0.1 ns of setup margin at global route. Flow12's routed block read +0.015 ns of setup in sign-off before any ECO round, against -0.021 ns in the flow's own estimate at global route.
 - A partial placement blockage over the input banks' channel for global placement (`flow/input_channel.tcl`), after flow8 and flow9 stopped in global route with nets across the banks, and the north pins on Metal4, as the specification places them.
 
-The closure issue aims at a clk_core insertion of at most 2.5 ns at slow over every register and SRAM clock pin and a register skew of at most 0.35 ns, with the SRAMs at a stated offset ahead. On flow17's final block, `scripts/measure_targets.tcl` with the flow's extraction reads a latest pin of 2.794 ns and a register skew of 0.952 ns at slow, and on flow16's 2.853 ns and 1.062 ns. On flow16's block, 99% of the pins arrive by 2.374 ns, and the latest are in the west, around the channel between the input banks (x 279 to 373 um): two of the input banks' read registers, and LDPC registers on gated leaf nets, eleven of them lane 1's `updated` and `updated_late` (a scratch OpenSTA session on the same database and extraction, `runs/flow16.rst`). Flow12's block, of the earlier RTL, read 2.594 ns and 0.863 ns, with its latest 25 pins on the input registers in that channel, whose tap's nets detour round the banks (`runs/flow12.rst`). Three trunk designs have missed the insertion aim at the tree stage, each with the cause that the next one addressed (`runs/cts_trunk.rst`): main's trunk (flow12, 2.623 ns and 0.504 ns), the trunk with each larger gate on its own copy of the H-tree (h6 on flow12's placement, 2.578 ns and 0.416 ns), and that trunk with split runs for the gates at the centre and buf_1 in the sizing pass (h7b, 2.536 ns and 0.348 ns, and 2.927 ns and 1.021 ns once routed, with 98% of its pins within 0.22 ns). The h6 and h7 scripts were kept on branches outside main, which this checkout does not hold. On routed wires every one of them is late at one tap, the one that clocks the input registers in the channel between the input banks, whose nets detour round the banks where the tree script's Steiner estimate sees none. The insertion also carries 1,657 um of trunk from the pin at x 1,932 um to the centre (about 0.94 ns), which a pin nearer the north edge's west end would shorten by about 0.3 ns (an estimate, not built).
+The clock-tree aims are a clk_core insertion of at most 2.5 ns at slow over every register and SRAM clock pin and a register skew of at most 0.35 ns, with the SRAMs at a stated offset ahead. On flow17's final block, `scripts/measure_targets.tcl` with the flow's extraction reads a latest pin of 2.794 ns and a register skew of 0.952 ns at slow, and on flow16's 2.853 ns and 1.062 ns. On flow16's block, 99% of the pins arrive by 2.374 ns, and the latest are in the west, around the channel between the input banks (x 279 to 373 um): two of the input banks' read registers, and LDPC registers on gated leaf nets, eleven of them lane 1's `updated` and `updated_late` (a scratch OpenSTA session on the same database and extraction, `runs/flow16.rst`). Flow12's block, of the earlier RTL, read 2.594 ns and 0.863 ns, with its latest 25 pins on the input registers in that channel, whose tap's nets detour round the banks (`runs/flow12.rst`). Three trunk designs have missed the insertion aim at the tree stage, each with the cause that the next one addressed (`runs/cts_trunk.rst`): main's trunk (flow12, 2.623 ns and 0.504 ns), the trunk with each larger gate on its own copy of the H-tree (h6 on flow12's placement, 2.578 ns and 0.416 ns), and that trunk with split runs for the gates at the centre and buf_1 in the sizing pass (h7b, 2.536 ns and 0.348 ns, and 2.927 ns and 1.021 ns once routed, with 98% of its pins within 0.22 ns). The h6 and h7 scripts were kept on branches outside main, which this checkout does not hold. On routed wires every one of them is late at one tap, the one that clocks the input registers in the channel between the input banks, whose nets detour round the banks where the tree script's Steiner estimate sees none. The insertion also carries 1,657 um of trunk from the pin at x 1,932 um to the centre (about 0.94 ns), which a pin nearer the north edge's west end would shorten by about 0.3 ns (an estimate, not built).
 
 CI (`.ci/run`) passed on a clean clone of commit 13bce61 with an empty HOME in 1,552 s at low priority beside flow17's sign-off, and on a clean clone of commit b185102 in 893 s on an otherwise idle machine.
 
@@ -31,7 +31,7 @@ CI (`.ci/run`) passed on a clean clone of commit 13bce61 with an empty HOME in 1
 | Modes | functional, and scan shift at 25 MHz | both timed by signoff from the one SDC; the shipped SDC of each mode gives sign-off's worst setup and hold, and every endpoint's slack, within 4 ps at both corners in OpenSTA, over 62,561 endpoints in func and 61,060 in shift (`make views`) | flow17 eco3, signoff, `make views` |
 | Scan and clock gating | full scan, clock gating | 8 chains, 14,537 flops (seven clk_core chains of 2,048 or 2,049 and one clk_apb chain of 199), each chain traced and shifted through the final netlist in Verilator and Icarus (`tb/scan/run_scan.sh`); 266 clock gates, at most one between a clock pin and any register (`make clock-gates` in CI) | flow17 eco3, CI |
 | Clock tree | one tree a clock, fanout 8, SRAM clocks balanced against their capture registers | signoff `clocks`: pass, clock slew 66.3 ps at most against 150; clk_core mean latency 2.185 ns at slow in sign-off; `scripts/measure_targets.tcl` with the flow's extraction: clk_core 1.768 to 2.794 ns at slow (mean 2.104), 0.828 to 1.449 ns at fast, over register and SRAM clock pins; the SRAMs from 0.675 ns ahead of to 0.157 ns after their capture registers at slow | flow17 eco3, signoff, `make targets` |
-| Clock aims of the closure issue | insertion at most 2.5 ns at slow over register and SRAM clock pins, register skew at most 0.35 ns | latest pin 2.794 ns, register skew 0.952 ns: not met, pending row `clock_tree_aims` | flow17 eco3, `scripts/measure_targets.tcl` |
+| Clock-tree aims | insertion at most 2.5 ns at slow over register and SRAM clock pins, register skew at most 0.35 ns | latest pin 2.794 ns, register skew 0.952 ns: not met, pending row `clock_tree_aims` | flow17 eco3, `scripts/measure_targets.tcl` |
 | Outline | 1.3:1, 56% starting utilization, fixed at RTL freeze | 2235.84 x 1719.90 um die (3,845,421 um2, goal at most 3,845,422: pass), core 2215.68 x 1697.22 um, 67.38% utilization in the final block | flow17, signoff `goals` |
 | Starting utilization of main's RTL | 56% in the outline fixed at RTL freeze | 61.0% after scan replacement (1,730,290 um2 of cells): missed, pending rows `floorplan/outline/starting_utilization`, `floorplan/utilization/logic` and `targets/utilization/start` | flow14 floorplan, CI placement |
 | Pin edges | symbols west, decoded data east, APB and scan north | `scripts/measure_targets.tcl` on the final block: pass, north pins on Metal4 | flow17 eco3 |
@@ -47,7 +47,7 @@ CI (`.ci/run`) passed on a clean clone of commit 13bce61 with an empty HOME in 1
 
 ## Open items and weaknesses
 
-- The clock aims of the closure issue (pending row `clock_tree_aims`): flow17's block misses them (2.794 ns and 0.952 ns), as flow16's did by more than flow12's (2.853 ns and 1.062 ns against 2.594 ns and 0.863 ns), with its latest pins on gated leaf nets round the channel between the input banks, and the trunk from the clk_core pin to the centre is long. No tree change has been tried on main's RTL.
+- The clock-tree aims (pending row `clock_tree_aims`): flow17's block misses them (2.794 ns and 0.952 ns), as flow16's did by more than flow12's (2.853 ns and 1.062 ns against 2.594 ns and 0.863 ns), with its latest pins on gated leaf nets round the channel between the input banks, and the trunk from the clk_core pin to the centre is long. No tree change has been tried on main's RTL.
 - The tree script and the ECO rounds time the nets that they change on Steiner estimates, which read optimistic on nets that detour round an SRAM. Flow10's second round missed hold by 0.030 ns at `u_input1` that way, which the third round mended (`runs/flow10.rst`).
 - The flow's estimate at global route read flow14's `u_ldpc.g_lane[2].u_lane.updated[0]` at -0.274 ns, where sign-off's extraction read -0.017 ns: that lane straddles the input banks, and its nets detour round them where the estimate sees none.
 - The starting utilization of main's RTL in the frozen outline is 61.0% against 56% (pending rows): an exact syndrome stop needs a state bit per check, more area than the outline's tolerance.
